@@ -1,0 +1,70 @@
+===========================
+Jacana-MAU Design Review
+===========================
+
+The plan was reviewed before design work by reading it against the requirements and the ASAP7 kit's views, working concrete cases through it. Each row below is a fault that was shown with a failing case. The plan was then fixed as the row says, and the specification carries the fix. The last column names the bench run or flow run that covers the row and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, status
+   * - R1
+     - An entry that uses both 32-bit action words and both SALUs needs 80 bits of action word, which has 64.
+     - high
+     - The SALU enables and one shared 7-bit index use the 9 spare bits of the match entry (112 + 1 + 6 + 9 = 128). The immediate shares the operand B field.
+     - Bench run ``alu``: an entry with both action words and both SALUs. Status: see `Status`_.
+   * - R2
+     - Vector A hits flow F (SALU 0, index 17), vector B misses. B counts against index 17 again from a stale action word, or the model's X output corrupts the regfile.
+     - high
+     - The hit bit travels with the vector, SALUs are enabled only by a hit entry, and a miss uses ``DEFAULT_ACTION`` from a register.
+     - Bench run ``match``: a hit followed by a miss on the same flow, and a default instruction reading both action words.
+   * - R3
+     - ``INIT`` clears index 5 in a bubble while the next vector reads index 5 at the same edge, and the clear is lost. A ring read meeting the previous vector's write returns the old count.
+     - high
+     - The regfile write port (address, data, enable) is registered at every edge whatever drives it, and every read on the same index takes the registered data.
+     - Bench run ``salu``: ``INIT``, ``WRITE_COUNTER`` and ``READ_COUNTER``, each with a same-index vector just before and just after.
+   * - R4
+     - With a table write in flight, ``rst_n`` alone resets the core's toggles, so the ring reports the write done with the core's reset data. With the other request parity the core runs the request twice. ``ring_rst_n`` alone resets the held request while the core reads it.
+     - high
+     - The core copies a request when it accepts it. Each domain's reset state crosses to the other. The core holds ``acknowledge`` through its reset, which it stretches to 16 cycles, and reloads it from the synchronized request at the end. The ring ends a request in flight with RESET and realigns. The core ignores the request line while the ring is in reset.
+     - Bench runs ``core_reset`` and ``ring_reset``: each reset alone at several handshake phases, with odd and even request counts.
+   * - R5
+     - A cuckoo insert writes way 1's action word by one command and its match word by another, and vectors for key K hit way 1 with the new key's operands for a ring round trip.
+     - medium
+     - ``WRITE_ENTRY`` writes both words through one bubble, the match bank as the bubble passes cycle 1 and the action bank two cycles later.
+     - Bench run ``table``: a cuckoo move under full traffic, each vector checked for the old pair or the new pair.
+   * - R6
+     - The key was registered only at the end of cycle 0, so the compare in cycle 2 saw the next vector's key. With ``ALU_SLOTS`` at 12, containers without a slot had no register at the end of cycle 5.
+     - medium
+     - Key copies per bank pair and the four indices are registered at the end of cycle 1. Pass-through containers are registered at the end of cycle 5.
+     - Bench run ``table``: back-to-back vectors with different keys on the same index. ``ALU_SLOTS`` below 16 is covered only if the chosen value is below 16.
+   * - R7
+     - Configuration registers behind gates enabled only by their write enables never see an edge in reset and keep random contents, and an X SRAM address with ``ce_in`` high wipes a bank in the kit's model.
+     - medium
+     - The reset is ORed into the enable of every gate whose registers have a reset value. A register stage after each synchronizer distributes the reset on clock edges. SRAM enables come only from reset flops.
+     - The four-state reset simulation and the sign-off gate-level runs from random starts. Status: both still to be run.
+   * - R8
+     - With ``phv_in_valid`` high in every cycle a table command waits forever, and the single-entry handshake answers every later request BUSY.
+     - medium
+     - Register accesses complete without a bubble. The command waits in the core with ``WAITING`` set and can be aborted. The stage before must deliver a bubble in every 1,024 cycles while a command is pending.
+     - Bench runs ``starve`` and ``workload``: a command pending under full-rate traffic, its abort, and a command given one bubble in the sustained workload.
+   * - R9
+     - The first floorplan put the ALU array in about 7,000 um2 at 55 to 60% after repair, while the west third sat near 11%, and the south row did not fit its 14 um channels.
+     - medium
+     - The west strip is about 40 um, both macro rows start there and end near x = 175 um, pinless macro edges abut, and the ALU array takes the east 50 um and the band under the instruction bank.
+     - Placement density and congestion maps at ``ALU_SLOTS`` = 16, in the run records.
+   * - R10
+     - Sign-off holds port registers within 5% of the period of the mean clock arrival, 46.3 ps at 1.08 GHz and 44.4 ps at 1.125 GHz. A base tree at 45 ps signs off and then fails at the raised clock with the tree frozen.
+     - low
+     - The base tree is built to 44 ps at the port registers.
+     - The project's skew script on the routed base database, and sign-off of the ECO revision. Status: not yet run (no clock tree so far).
+
+Status
+======
+
+The bench runs named above are in the top-level testbench. Their results against the RTL are in the README's table of results and in the run records.

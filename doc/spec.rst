@@ -1,0 +1,186 @@
+==========================
+Jacana-MAU Specification
+==========================
+
+Jacana-MAU is one match-action stage of a 12.8 Tb/s data-center switch. The chip has eight pipes of twelve ingress and twelve egress stages, so the block is placed 192 times, and its area is the cost that matters. It is a flat ASAP7 block with 11 SRAM macros and about 50,000 standard cells, running at 1.08 GHz in the base stepping and at 1.125 GHz after a timing ECO. The stage follows the match-action unit described in *Programmable Forwarding Planes at Terabit/s Speeds* (Hot Chips 30, the match and action pages) and *Intel Tofino2, a 12.9 Tbps P4-Programmable Ethernet Switch*, cut down to one exact-match table.
+
+What the stage does, as seen at its ports and registers, is given in *Jacana-MAU Interface*. This document explains how it is built.
+
+Pipeline
+========
+
+Cycle n is the logic between rising edge n and edge n + 1 of ``clk``, counted from the edge that samples ``phv_in``. Each vector advances one stage per cycle and leaves seven cycles after it was sampled, which is inside the bound of ten and leaves three cycles for retiming a stage that cannot close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - 0
+     - Key crossbar: seven 32:1 multiplexers of 16 bits
+     - key (112), valid, PHV
+   * - 1
+     - Four CRC-8 trees over key and seed; table address mux; match bank address and write port
+     - match SRAM inputs, two key copies (one per bank pair), four indices, valid, PHV
+   * - 2
+     - Match read (SRAM), four 113-bit compares, way select with priority to the lowest way
+     - hit, way, index, instruction address, SALU enables and index, valid, PHV
+   * - 3
+     - Instruction address (or the default) to the instruction bank; the hit way's index to its action bank; SALU index to both regfile read ports; SALU field select
+     - SRAM and regfile read inputs, SALU field values, hit, way, valid, PHV
+   * - 4
+     - Instruction and action read; action way select or default; regfile read, forwarding, two 32-bit adds, regfile write
+     - instruction (256), action (64), SALU results (2 x 32), regfile write port and its copy, valid, PHV
+   * - 5
+     - Operand select for every slot: 21 sources of 32 bits for A and B; a NOP becomes "pass A" with A the slot's own container
+     - operands A and B, opcodes, pass-through containers, valid
+   * - 6
+     - ALU: add, subtract, logic, min, max, result select
+     - ``phv_out_valid``, ``phv_out_data``
+
+The PHV is delayed in registers from cycle 0 to cycle 4. Each stage's data registers sit behind one clock gate enabled by that stage's valid bit, so they hold their value in bubbles and ``phv_out_data`` keeps its last vector.
+
+Units
+=====
+
+Key crossbar and hash
+---------------------
+
+The crossbar is seven 16-bit 32:1 multiplexers whose selects come straight from ``KEY_SELECT``. Each CRC-8 over the 112-bit key and 8-bit seed is linear, so it reduces to one XOR tree per index bit of at most 120 inputs, about seven levels of XOR2. The trees are written as a loop over the serial definition and left to synthesis to flatten. At the end of cycle 1 the index goes both into the SRAM address and into a register, since the compare in cycle 2 and the action read in cycle 3 need it.
+
+Match
+-----
+
+Each way has a 256 x 128 bank. In cycle 1 the address is the way's index, or the table command's index when a command's bubble is at that stage. The bank's output arrives in cycle 2 about 240 ps after the edge, with its 10% derate, and is compared with a key copy kept in the channel of the bank's pair. Only the 4-bit hit vector and the winning entry's 15 control bits leave the channels.
+
+Action and instruction
+----------------------
+
+In cycle 3 the hit way's action bank is enabled at the hit index, and the instruction bank at the entry's instruction address, or at ``DEFAULT_INSTR`` on a miss. Only enabled banks are read, which keeps SRAM power to one action bank per vector. In cycle 4 the action word of the hit way, or ``DEFAULT_ACTION``, is registered with the instruction word.
+
+Stateful ALUs
+-------------
+
+Each SALU is a 128 x 64 1R1W regfile holding counter 0 in bits 31:0 and counter 1 in bits 63:32. The read address is applied in cycle 3 and the data arrives in cycle 4, where each counter is incremented and written back at the end of the same cycle. This read-add-write loop is one cycle and cannot be pipelined, because consecutive vectors may hit the same index.
+
+The regfile reads the old word when a read and a write meet on one index at one edge. So the write port's address, data and enable are captured in a register at every edge, whatever drove them (a vector, ``WRITE_COUNTER`` or ``INIT``), and a read in cycle 4 whose index equals that register's index takes the registered data instead of the regfile output. The SALU adder and ``READ_COUNTER`` share this path, which is why a counter read in a bubble returns every update before it. One register is enough, because the regfile holds each write one edge after it was made.
+
+The loop is the block's tightest path: regfile output (about 240 ps with derate), the forwarding compare and 64-bit 2:1 mux (about 60 ps), a 32-bit add (about 170 ps), and 50 ps of regfile setup, which is about 520 ps of the 850 ps of nominal path left in the period. The counter 1 field is chosen in cycle 3 and registered, so the 32:1 field multiplexer is not in the loop.
+
+Operand select and ALUs
+-----------------------
+
+Cycle 5 selects operands A and B for every slot from 16 containers, two action words, two SALU results, and zero or the immediate for B. Each PHV bit fans out to 32 multiplexer inputs here, so the stage does nothing else. A NOP or reserved opcode is turned into "pass A" with A set to the slot's own container, so cycle 6 needs no copy of the incoming vector. Cycle 6 runs one 32-bit adder-subtractor, one comparator and the logic ops per slot, and a result multiplexer. With ``ALU_SLOTS`` below 16, containers without a slot are registered unchanged at the end of cycle 5.
+
+Ring node and the core crossing
+-------------------------------
+
+The ring node runs on ``ring_clk`` at the south-west corner. Words are registered at ``ring_in`` and at ``ring_out``. The in-place answer is computed between the two registers from the word, the ring registers and the state of the crossing.
+
+A core request crosses by a toggle handshake. The ring side holds the request (kind, address, data) in registers that it does not change while a request is in flight, and toggles ``request``. The core synchronizes the toggle with two flip-flops, copies the request into its own registers when it sees a change, runs it in one cycle, loads its response registers, and toggles ``acknowledge``. The ring side synchronizes ``acknowledge`` and, on a change, copies the held response into ``LAST_STATUS`` and ``RING_RESULT``. Both data crossings are held data qualified by a synchronized toggle.
+
+Each domain's reset state crosses too. The core sends ``core_down``, which is its reset stretched to at least 16 cycles. While it is set the core holds ``acknowledge`` and follows the request toggle without acting on it, and on the last cycle of the stretch it loads ``acknowledge`` from the synchronized request. A request in flight is therefore never run twice and never reported done without running. The ring side sees ``core_down`` at least a cycle before any such ``acknowledge`` change, ends a request in flight with RESET, and marks the handshake as realigning until the toggles agree. The ring sends ``ring_down``, its own reset. While the core sees it, it follows the request toggle and loads ``acknowledge`` from it, and the ring side comes out of reset realigning. A worked case of each is in *Jacana-MAU Design Review*.
+
+Table commands
+--------------
+
+The core side holds the staging registers, the configuration registers and one pending command. When the command finds a bubble in the input register, a token enters the pipeline with that bubble, and each memory port does the command's access when the token reaches its stage: the match banks in cycle 1, the action and instruction banks and the regfile read in cycle 3, and the regfile write in cycle 4. Read data is captured into the staging registers in the cycle after the read. Since the bubble carries no vector, the token never competes with a vector for a port. ``INIT`` sends one token per bubble with its own index, so its index travels with the token.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Use
+     - Size (um)
+   * - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - match ways 0 to 3
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+     - action data, one bank per way
+     - 16.72 x 42.0
+   * - ``fakeram7_64x256``
+     - 1
+     - 64 x 256
+     - instructions
+     - 33.25 x 46.8
+   * - ``fakeregfile_128x64``
+     - 2
+     - 128 x 64, 1R1W
+     - SALU counters
+     - 8.36 x 33.6
+
+The macros add up to 10,545 um2. Every macro sits behind a wrapper module. The kit has no usable simulation model for the last two, so the project keeps its own with the kit's pin names. All signal pins are on the macro's left edge on M4, and the macro timing views are typical only, so the constraints derate the macros by 10% at every corner.
+
+Clocks, resets and test
+=======================
+
+``clk`` drives about 6,500 flip-flops, the 11 macros (13 clock pins) and the clock gates. ``ring_clk`` drives a few hundred flip-flops of the ring node and the ring half of the crossing. The two are asynchronous, and every path between them is one of the crossings above.
+
+Each reset asserts asynchronously and releases through a two-stage synchronizer, followed by one register stage that distributes it. Every other flip-flop uses a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. The reset is ORed into the enable of every clock gate whose registers have a reset value. In ``scan_mode`` the synchronizer is bypassed, so the reset is controllable from its pin.
+
+Clock gates are the kit's integrated clock gate cell with its test enable on ``scan_en``. Scan replaces every flip-flop except the synchronizers, in 15 chains on ``clk`` and one on ``ring_clk``, each at most about 500 flip-flops, so no lockup latches are needed.
+
+Timing budget
+=============
+
+At the slow corner (0.63 V, 100 C) the period is 925.9 ps. Setup uncertainty takes 27.8 ps (3%) and the 5% derate about 45 ps, which leaves about 850 ps of nominal path. The vector ports leave 60% of the period on the way in (555 ps after the 370 ps input delay) and 62% on the way out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Estimate (ps)
+   * - 1
+     - key register, 7-level CRC tree, command mux, wire to SRAM, 55 ps setup
+     - 500
+   * - 2
+     - SRAM read, 113-bit compare, 4-way priority select
+     - 560
+   * - 4
+     - regfile read, forwarding mux, 32-bit adder, regfile setup
+     - 520
+   * - 5
+     - 21:1 operand mux with fan-out 32 per PHV bit
+     - 450
+   * - 6
+     - 32-bit add and compare, result mux, output register
+     - 450
+
+Hold at the fast corner needs about 50 ps at every SRAM input, about 1,300 pins. The SRAM clock pins are placed early in the tree instead of buffering each input, which also gives back setup on the SRAM output paths.
+
+The clock raise to 1.125 GHz (888.9 ps) takes 37 ps from every path, and the ECO may add only 2% of cell area and move only 5% of instances. The base design is therefore closed with about 40 ps of setup margin wherever the floorplan allows, SLVT stays well under its 28% cap, and the rows keep room for resizing. Sign-off holds registers on port paths within 5% of the period of the mean clock arrival, 44.4 ps at 1.125 GHz against 46.3 ps at the base clock, and the tree is frozen at the raise, so the base tree is built to 44 ps there.
+
+Floorplan
+=========
+
+The starting estimate is 8,000 um2 of standard cells and 10,545 um2 of macros. At 48% utilization that gives a core of about 38,600 um2, about 224 um wide and 172 um tall at 1.3:1, with the long side along the data flow. The first synthesis replaces these figures, and the floorplan script computes them from the netlist.
+
+.. code-block:: text
+
+    north +--------------------------------------------------------------+
+          |      |M0 ch M1 M2 ch M3|  IB   |                             |
+   west   | in   |  match, 84 um   |       |   operand select            | east
+   phv_in | key  +-----------------+-------+   ALU slots 0..15           | phv_out
+          | xbar   PHV delay band, compare    SALU     output register   |
+          | hash +-----------------+-----+                               |
+          | ring |A0 ch A1 A2 ch A3|S0 S1|                               |
+    south +--------------------------------------------------------------+
+            ring, clk, rst_n, scan pins
+
+The west strip, about 40 um wide, holds the input register, the crossbar and the hash trees, with the ring node at the south-west corner. The match banks form the north row in two mirrored pairs, the left bank of each pair flipped (MY), so that each pair's 267-pin edges face a shared channel with the pair's key copy and compares. The pinless edges of the middle two banks abut. The instruction bank follows on the north edge, its pin edge facing the ALU array. The action banks form the south row in the same way, and the two regfiles follow as a pair around the SALU logic. Channels between facing pin edges are at least 14 um, since shorter rows beside a macro get no tap. Both rows end near x = 175 um, which leaves the east 50 um and the band under the instruction bank to the ALU array, the largest logic. The PHV delay band runs between the two macro rows.
+
+``phv_in`` is on the west edge and ``phv_out`` on the east edge, bit n of each at the same height, so that stages abut. Clocks, resets, the ring and the scan ports are on the south edge.
+
+Signals use M1 to M7. M8 and M9 carry only power, as wide straps, with the block's supply pins on M9. M5 straps over each macro join its M4 supply pins. The static IR-drop budget is 2.5% of each rail, 17.5 mV at 0.7 V, with 5 mW for each 256x128 or 64x256 macro and 3 mW for each 256x64 or 128x64 macro. The block's drop is measured from its own M9 pins. The drop of the chip's bumps and top grid adds to it, so chip integration must budget that part above the block.
