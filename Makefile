@@ -1,0 +1,50 @@
+# Jacana-MAU build: RTL checks, bench, physical flow and sign-off.
+# `make test` is what CI runs; `make signoff` rebuilds everything to GDS and signs off.
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = test
+SIGNOFF_CONFIG = signoff/mau.toml
+SIGNOFF_OUT = build/signoff
+SIGNOFF_THREADS = 8
+PYTHON = python3
+
+include flow/flow.mk
+
+.PHONY: test cases cases-check lint bench ci-function early signoff clean
+
+# Generated bench cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/make_cases.py --out build/cases-check
+	diff -r --exclude=README.rst tests/cases/bench build/cases-check
+
+# RTL lint. The clock gate is a kit cell, so lint sees a plain AND in its place. The reset
+# synchronizers sample their reset pin as data in scan mode, which lint would flag.
+lint:
+	mkdir -p build/lint
+	printf 'module ICGx2_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);\nassign GCLK = CLK & (ENA | SE);\nendmodule\n' > build/lint/icg.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-SYNCASYNCNET --top-module mau $(RTL_FILES) \
+	  macros/fakeram7_64x256.v macros/fakeregfile_128x64.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+	  build/lint/icg.v
+
+# Sign-off's function checks on the sources: design, bench (and mutants in CI)
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the globally placed database
+early: $(GLOBAL_PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GLOBAL_PLACE_ODB) --out $(SIGNOFF_OUT)/early
+
+test: cases-check lint
+	$(MAKE) -j2 -Otarget ci-function ci-place
+	$(MAKE) early check-floorplan-bad
+
+clean:
+	rm -rf build/*

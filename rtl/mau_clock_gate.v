@@ -1,0 +1,20 @@
+`default_nettype none
+
+// Integrated clock gate, test enable on scan_en
+module mau_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gated_clk
+);
+
+ICGx2_ASAP7_75t_L u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+);
+
+endmodule
+
+`default_nettype wire

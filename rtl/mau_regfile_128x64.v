@@ -1,0 +1,28 @@
+`default_nettype none
+
+// Register file, 128 words of 64 bits, one read and one write port on one clock
+module mau_regfile_128x64 (
+    input  wire        clk,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data
+);
+
+fakeregfile_128x64 u_ram (
+    .rclk(clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wclk(clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+);
+
+endmodule
+
+`default_nettype wire
