@@ -16,10 +16,8 @@ include flow/flow.mk
 cases:
 	$(PYTHON) model/make_cases.py
 
-cases-check:
-	rm -rf build/cases-check
-	$(PYTHON) model/make_cases.py --out build/cases-check
-	diff -r --exclude=README.rst tests/cases/bench build/cases-check
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
 
 # RTL lint. The clock gate is a kit cell, so lint sees a plain AND in its place. The reset
 # synchronizers sample their reset pin as data in scan mode, which lint would flag.

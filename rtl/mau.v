@@ -290,7 +290,7 @@ always @(posedge clock_s5) begin
     data_s5 <= data_s4;
 end
 
-// cycle 0: key
+// key crossbar, cycle 0
 wire [111:0] key;
 reg [111:0] key_s1;
 
@@ -304,7 +304,7 @@ always @(posedge clock_s1) begin
     key_s1 <= key;
 end
 
-// cycles 1 and 2: hash, match and way select
+// hash, match and way select, cycles 1 and 2
 wire hit_s3;
 wire [1:0] way_s3;
 wire [7:0] index_s3;
@@ -332,7 +332,7 @@ mau_match u_match (
     .salu_index_s3(salu_index_s3)
 );
 
-// cycles 3 and 4: instruction and action words
+// instruction and action fetch, cycles 3 and 4
 wire [255:0] instruction_s5;
 wire [63:0] action_s5;
 
@@ -361,7 +361,7 @@ mau_action u_action (
     .action_s5(action_s5)
 );
 
-// cycles 3 and 4: counters
+// counters, cycles 3 and 4
 wire [63:0] salu_result_s5;
 
 genvar salu;
@@ -388,7 +388,7 @@ generate
     end
 endgenerate
 
-// cycles 5 and 6: operands and ALUs
+// operands and ALUs, cycles 5 and 6
 // The output register loads only with phv_out_valid, so phv_out_data keeps
 // the last vector that left, through bubbles and through a core reset.
 mau_execute #(

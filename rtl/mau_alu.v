@@ -18,7 +18,7 @@ localparam [3:0] NOT = 4'd7;
 localparam [3:0] MIN = 4'd8;
 localparam [3:0] MAX = 4'd9;
 
-// One adder serves ADD, SUB and the MIN/MAX compare; its carry out is set when A >= B
+// One adder serves ADD, SUB and the MIN and MAX compare. Its carry out is set when A >= B.
 wire subtract = opcode != ADD;
 wire [31:0] addend = subtract ? ~operand_b : operand_b;
 wire [32:0] total = {1'b0, operand_a} + {1'b0, addend} + {32'b0, subtract};

@@ -57,8 +57,6 @@ module mau_control (
     // Core reset is stretched to 16 cycles before requests are taken again
     localparam [4:0] STRETCH_CYCLES = 5'd16;
 
-    integer item;
-
     // Crossing from the ring
     wire request_sync;
     wire ring_down_sync;
@@ -180,42 +178,27 @@ module mau_control (
     wire [63:0]  staging_counter;
     reg  [31:0]  read_value;
 
-    always @(*) begin
-        read_value = 32'd0;
-        for (item = 0; item < 7; item = item + 1) begin
-            if (select_key[item])
-                read_value = {27'd0, key_select[5 * item +: 5]};
-        end
-        for (item = 0; item < 4; item = item + 1) begin
-            if (select_seed[item])
-                read_value = {24'd0, hash_seed[8 * item +: 8]};
-        end
-        if (select_salu_field)
-            read_value = {19'd0, salu_field[9:5], 3'd0, salu_field[4:0]};
-        if (select_default_instruction)
-            read_value = {26'd0, default_instruction};
-        for (item = 0; item < 2; item = item + 1) begin
-            if (select_default_action[item])
-                read_value = default_action[32 * item +: 32];
-        end
-        for (item = 0; item < 4; item = item + 1) begin
-            if (select_staging_match[item])
-                read_value = staging_match[32 * item +: 32];
-        end
-        for (item = 0; item < 2; item = item + 1) begin
-            if (select_staging_action[item])
-                read_value = staging_action[32 * item +: 32];
-        end
-        for (item = 0; item < 8; item = item + 1) begin
-            if (select_staging_instruction[item])
-                read_value = staging_instruction[32 * item +: 32];
-        end
-        for (item = 0; item < 2; item = item + 1) begin
-            if (select_staging_counter[item])
-                read_value = staging_counter[32 * item +: 32];
-        end
-        if (select_command)
-            read_value = {29'd0, aborted, waiting, pending};
+    // The selects are one-hot, so the read mux is a plain AND-OR
+    always @(*) begin : read_select
+        integer item;
+
+        read_value = {29'd0, aborted, waiting, pending} & {32{select_command}};
+        for (item = 0; item < 7; item = item + 1)
+            read_value = read_value | ({27'd0, key_select[5 * item +: 5]} & {32{select_key[item]}});
+        for (item = 0; item < 4; item = item + 1)
+            read_value = read_value | ({24'd0, hash_seed[8 * item +: 8]} & {32{select_seed[item]}});
+        read_value = read_value | ({19'd0, salu_field[9:5], 3'd0, salu_field[4:0]} & {32{select_salu_field}});
+        read_value = read_value | ({26'd0, default_instruction} & {32{select_default_instruction}});
+        for (item = 0; item < 2; item = item + 1)
+            read_value = read_value | (default_action[32 * item +: 32] & {32{select_default_action[item]}});
+        for (item = 0; item < 4; item = item + 1)
+            read_value = read_value | (staging_match[32 * item +: 32] & {32{select_staging_match[item]}});
+        for (item = 0; item < 2; item = item + 1)
+            read_value = read_value | (staging_action[32 * item +: 32] & {32{select_staging_action[item]}});
+        for (item = 0; item < 8; item = item + 1)
+            read_value = read_value | (staging_instruction[32 * item +: 32] & {32{select_staging_instruction[item]}});
+        for (item = 0; item < 2; item = item + 1)
+            read_value = read_value | (staging_counter[32 * item +: 32] & {32{select_staging_counter[item]}});
     end
 
     // Response
@@ -243,7 +226,9 @@ module mau_control (
         .gated_clk (config_clk)
     );
 
-    always @(posedge config_clk) begin
+    always @(posedge config_clk) begin : load_config
+        integer item;
+
         if (core_reset) begin
             key_select          <= 35'd0;
             hash_seed           <= 32'd0;

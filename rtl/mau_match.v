@@ -98,13 +98,13 @@ generate
 
         assign match_read_data[128*way +: 128] = entry;
 
-        // An idle bank reads X, so valid_s2 qualifies the compare
         if (way < 2) begin : gen_pair0
             assign key_copy = key_pair0_s2;
         end else begin : gen_pair1
             assign key_copy = key_pair1_s2;
         end
 
+        // An idle bank reads X, so valid_s2 qualifies the compare
         assign hit[way] = valid_s2 & entry[112] & (entry[111:0] == key_copy);
     end
 endgenerate

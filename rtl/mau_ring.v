@@ -1,10 +1,10 @@
 `default_nettype none
 
-// Ring node on ring_clk. Every word is registered on the way in and on the way out, and a
-// request for this node is answered in place between the two registers. Requests for core
-// registers are launched across the toggle handshake, and their results land in RING_STATUS
-// and RING_RESULT when the synchronized acknowledge toggles. After a reset of either side the
-// handshake is marked as realigning until the two toggles agree again.
+// Ring node on ring_clk. Each word is registered on the way in and on the way out, and a
+// request for this node is answered in place between the two. Requests for core registers
+// cross to the core on a toggle handshake, and their results land in RING_STATUS and
+// RING_RESULT. After a reset on either side we mark the handshake as realigning until the
+// two toggles agree again.
 
 module mau_ring #(
     parameter ALU_SLOTS = 16
@@ -43,8 +43,8 @@ module mau_ring #(
     localparam [1:0] STATUS_RESET = 2'd2;
     localparam [1:0] STATUS_ERROR = 2'd3;
 
-    localparam [7:0]  SLOT_COUNT = ALU_SLOTS;
-    localparam [31:0] IDENT      = {16'h4A4D, 8'h01, SLOT_COUNT};
+    localparam [31:0] SLOT_COUNT = ALU_SLOTS;
+    localparam [31:0] IDENT      = {16'h4A4D, 8'h01, SLOT_COUNT[7:0]};
 
     // Input register
     reg        word_valid;

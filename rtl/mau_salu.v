@@ -1,9 +1,9 @@
 `default_nettype none
 
-// One stateful ALU: a pair of 32-bit counters per index in a 128 x 64 regfile.
-// The regfile is read in cycle 3, and in cycle 4 counter 0 adds 1, counter 1
-// adds the selected field, and the pair is written back at the end of the cycle.
-// Every write is also kept in a register, and a read of that index in the next
+// One stateful ALU with a pair of 32-bit counters per index in a 128 x 64 regfile.
+// The regfile is read in cycle 3, and in cycle 4 counter 0 adds 1 and counter 1
+// adds the selected field before the pair is written back at the end of the cycle.
+// We also keep every write in a register, and a read of that index in the next
 // cycle takes the register, because the regfile returns the old word when a
 // read meets a write.
 module mau_salu (

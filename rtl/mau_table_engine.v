@@ -1,10 +1,9 @@
 `default_nettype none
 
-// Table command engine. It holds the staging registers and one command, waits for a bubble
-// in the input register and sends a token down the pipeline with it. Each memory port does
-// the command's access as the token passes its stage, and read data are captured into the
-// staging registers in the cycle after the read. INIT sends one token per bubble, with its
-// own index, until all 256 indices have gone or the command is aborted.
+// Table command engine. It holds the staging registers and one command, and sends a token
+// down the pipeline with the first bubble it may take. Each memory port does the command's
+// access as the token passes its stage, and read data are captured into the staging
+// registers in the next cycle. INIT sends one token per bubble, each with its own index.
 
 module mau_table_engine (
     input  wire         clk,
@@ -61,8 +60,6 @@ module mau_table_engine (
     localparam [2:0] WRITE_COUNTER = 3'd5;
     localparam [2:0] READ_COUNTER  = 3'd6;
     localparam [2:0] INIT          = 3'd7;
-
-    integer word;
 
     // Command register
     reg  [2:0] opcode;
@@ -171,7 +168,7 @@ module mau_table_engine (
         token_index_s4 <= token_index_s3;
     end
 
-    // Stage 1: match banks
+    // Match banks at stage 1
     wire [3:0] match_ways = is_init ? 4'b1111 : way_select;
     wire       match_write = is_init | (opcode == WRITE_ENTRY);
 
@@ -180,7 +177,7 @@ module mau_table_engine (
     assign table_match_index  = token_index_s1;
     assign table_match_data   = is_init ? 128'd0 : staging_match;
 
-    // Stage 3: action and instruction banks, counter read
+    // Action and instruction banks and counter read at stage 3
     assign table_action_enable      = (token_s3 & is_entry) ? way_select : 4'd0;
     assign table_action_write       = (token_s3 & (opcode == WRITE_ENTRY)) ? way_select : 4'd0;
     assign table_action_index       = token_index_s3;
@@ -192,7 +189,8 @@ module mau_table_engine (
     assign table_counter_read       = (token_s3 & (opcode == READ_COUNTER)) ? salu_select : 2'd0;
     assign table_counter_read_index = token_index_s3[6:0];
 
-    // Stage 4: counter write; INIT clears counters only at indices 0 to 127
+    // Counter write at stage 4
+    // The regfiles hold 128 words, so INIT tokens from index 128 on write no counter
     wire [1:0] counter_write_salus = is_init ? {2{~token_index_s4[7]}} : salu_select;
     wire       counter_write       = is_init | (opcode == WRITE_COUNTER);
 
@@ -219,7 +217,9 @@ module mau_table_engine (
         .gated_clk (staging_match_clk)
     );
 
-    always @(posedge staging_match_clk) begin
+    always @(posedge staging_match_clk) begin : load_match
+        integer word;
+
         if (capture_match) begin
             staging_match <= match_read_data[128 * way +: 128];
         end else begin
@@ -237,7 +237,9 @@ module mau_table_engine (
         .gated_clk (staging_action_clk)
     );
 
-    always @(posedge staging_action_clk) begin
+    always @(posedge staging_action_clk) begin : load_action
+        integer word;
+
         if (capture_action) begin
             staging_action <= action_read_data[64 * way +: 64];
         end else begin
@@ -255,7 +257,9 @@ module mau_table_engine (
         .gated_clk (staging_instruction_clk)
     );
 
-    always @(posedge staging_instruction_clk) begin
+    always @(posedge staging_instruction_clk) begin : load_instruction
+        integer word;
+
         if (capture_instruction) begin
             staging_instruction <= instruction_read_data;
         end else begin
@@ -273,7 +277,9 @@ module mau_table_engine (
         .gated_clk (staging_counter_clk)
     );
 
-    always @(posedge staging_counter_clk) begin
+    always @(posedge staging_counter_clk) begin : load_counter
+        integer word;
+
         if (capture_counter) begin
             staging_counter <= counter_read_data[64 * way[0] +: 64];
         end else begin
