@@ -10,7 +10,7 @@ PYTHON = python3
 
 include flow/flow.mk
 
-.PHONY: test cases cases-check lint bench ci-function early signoff clean
+.PHONY: test cases cases-check lint xcheck bench ci-function early signoff clean
 
 # Generated bench cases
 cases:
@@ -29,6 +29,10 @@ lint:
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
 	  build/lint/icg.v
 
+# Four-state reset check in Icarus, outside sign-off
+xcheck:
+	tests/xcheck/run.sh
+
 # Sign-off's function checks on the sources: design, bench (and mutants in CI)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -40,7 +44,7 @@ ci-function:
 early: $(GLOBAL_PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GLOBAL_PLACE_ODB) --out $(SIGNOFF_OUT)/early
 
-test: cases-check lint
+test: cases-check lint xcheck
 	$(MAKE) -j2 -Otarget ci-function ci-place
 	$(MAKE) early check-floorplan-bad
 

@@ -47,7 +47,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Configuration registers behind gates enabled only by their write enables never see an edge in reset and keep random contents, and an X SRAM address with ``ce_in`` high wipes a bank in the kit's model.
      - medium
      - The reset is ORed into the enable of every gate whose registers have a reset value. A register stage after each synchronizer distributes the reset on clock edges. SRAM enables come only from reset flops.
-     - The four-state reset simulation and the sign-off gate-level runs from random starts. Status: both still to be run.
+     - The four-state reset simulation (``make xcheck``), which passes and was seen to fail on a copy of the RTL with one reset term removed, and the sign-off gate-level runs from random starts, which have not run yet.
    * - R8
      - With ``phv_in_valid`` high in every cycle a table command waits forever, and the single-entry handshake answers every later request BUSY.
      - medium

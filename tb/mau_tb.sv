@@ -20,6 +20,7 @@ module mau_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h08;
   localparam logic [7:0] OP_RING_RESET = 8'h09;
   localparam logic [7:0] OP_WAIT = 8'h0A;
+  localparam logic [7:0] OP_ABORT_RACE = 8'h0B;
   localparam logic [7:0] OP_HEADER = 8'hA5;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -35,6 +36,8 @@ module mau_tb;
   localparam logic [15:0] RING_STATUS = 16'h0001;
   localparam logic [15:0] RING_RESULT = 16'h0002;
   localparam logic [15:0] KEY_SELECT_4 = 16'h0104;
+  localparam logic [15:0] COMMAND = 16'h0130;
+  localparam logic [15:0] ABORT = 16'h0131;
   localparam logic [31:0] IDENT_VALUE = 32'h4A4D_0110;
 
   typedef struct packed {
@@ -170,6 +173,7 @@ module mau_tb;
   int idle_start = 0;
   int idle_count = 0;
   int idle_position = 0;
+  bit bubble_due = 1'b0;
 
   // input record by edge
   bit           sent_valid [0:15];
@@ -265,6 +269,8 @@ module mau_tb;
         window_last_edge = e;
       segment_next++;
       segment_left--;
+    end else if (bubble_due) begin
+      bubble_due = 1'b0;
     end else if (idle_count > 0) begin
       index = idle_start + idle_position;
       idle_position = (idle_position + 1) % idle_count;
@@ -645,6 +651,54 @@ module mau_tb;
     end
   endtask
 
+  // ABORT of a command waiting under the idle input, with one bubble sent a set number of clk
+  // edges after the edge that samples the ABORT word. Whatever the order in the core, the
+  // command must either have run with ABORTED clear or have been dropped with ABORTED set.
+  int races_dropped = 0;
+  int races_ran = 0;
+
+  task automatic op_abort_race(logic [255:0] op);
+    ring_slot_t slot;
+    logic [31:0] value;
+    logic [31:0] command_value;
+    logic [31:0] result;
+    logic [31:0] want;
+    logic [1:0] status;
+    int offset;
+    bit dropped;
+
+    offset = int'(op[103:72]);
+    slot = request_slot(WRITE_REQUEST, ABORT, 32'h0, OK, 32'h0, 32'hFFFF_FFFF);
+    ring_push(slot);
+    @(ring_stepped);
+    fork
+      begin
+        @(posedge ring_clk);
+        repeat (offset) @(posedge clk);
+        bubble_due = 1'b1;
+      end
+      poll_status(32'h1, 32'h0, 40, "IN_FLIGHT clear", value);
+    join
+    repeat (12) @(vector_stepped);
+    if (value[3:2] != OK)
+      fail($sformatf("ABORT ended %s, expected OK", status_name(value[3:2])));
+
+    core_request(READ_REQUEST, COMMAND, 32'h0, status, command_value);
+    if (status != OK || command_value[31:3] != 0 || command_value[1:0] != 2'b00)
+      fail($sformatf("COMMAND read %s %h after the ABORT with the bubble %0d clk edges later, expected 0 or 4",
+                     status_name(status), command_value, offset));
+    dropped = command_value[2];
+    want = dropped ? op[199:168] : op[135:104];
+    core_request(READ_REQUEST, op[247:232], 32'h0, status, result);
+    if (status != OK || result != want)
+      fail($sformatf("ABORT with the bubble %0d clk edges later: ABORTED %b, register %h read %s %h, expected %h",
+                     offset, dropped, op[247:232], status_name(status), result, want));
+    if (dropped)
+      races_dropped++;
+    else
+      races_ran++;
+  endtask
+
   // Core reset, optionally cutting a core request launched just before it. The
   // fall is placed 0.2 ns after a clk edge, phase clk edges after the launch
   // edge, or once the result has landed.
@@ -977,6 +1031,7 @@ module mau_tb;
         OP_CORE_RESET: op_core_reset(op);
         OP_RING_RESET: op_ring_reset(op);
         OP_WAIT: repeat (int'(op[135:104])) @(vector_stepped);
+        OP_ABORT_RACE: op_abort_race(op);
         default: begin
           fail($sformatf("unknown operation %h at script line %0d", op[255:248], pc));
           pc = op_count;
@@ -988,6 +1043,13 @@ module mau_tb;
     idle_count = 0;
     repeat (12) @(vector_stepped);
     ring_settle();
+
+    // the sweep must have met the command on both sides of its bubble
+    if (races_dropped + races_ran > 0) begin
+      $display("ABORT races: %0d dropped the command, %0d left it to run", races_dropped, races_ran);
+      if (races_dropped == 0 || races_ran == 0)
+        fail("the ABORT sweep never saw both outcomes");
+    end
 
     if (window_length > 0) begin
       if (window_cycles != window_length || latency < 0)

@@ -16,11 +16,11 @@ Every expected value comes from the model, which applies each table command whol
 
 | Test | What it covers |
 |---|---|
-| `match` | hits and misses, the same key in two and in four ways, a clear valid bit, every key field changed alone, all 32 half-containers as key fields over five configurations, nonzero seeds, the default instruction and action word, a hit then a miss on one flow |
+| `match` | hits and misses, the same key in two and in four ways, a clear valid bit, every key field changed alone, all 32 half-containers as key fields over five configurations, nonzero seeds, the default instruction and action word, a hit then a miss on one flow, and every half-container in every key field (32 rotated selections, each with a hit in every way) |
 | `alu` | every opcode in every slot, every operand select, immediates, the ignored bit 5 of the B field, edge values, an entry with both action words and both SALUs |
-| `salu` | back-to-back, gap-one and gap-two updates of one index, both SALUs, wrap-around, `READ_COUNTER`, `WRITE_COUNTER` and `INIT` each between two vectors on the same index, `INIT` up to index 255 |
-| `table` | each memory written under traffic, an entry rewritten and a cuckoo move seen as old pair or new pair, different keys on one index back to back, read round trips, ignored command bits, refused writes while `PENDING`, illegal opcodes |
-| `starve` | a command that waits through full-rate traffic and takes the first bubble, register accesses while it waits, `ABORT` of a waiting command, of `INIT` and with nothing pending |
+| `salu` | back-to-back, gap-one and gap-two updates of one index, both SALUs, wrap-around, `READ_COUNTER`, `WRITE_COUNTER` and `INIT` each between two vectors on the same index, `INIT` up to index 255, every half-container as the field of each SALU |
+| `table` | each memory written under traffic, an entry rewritten and a cuckoo move seen as old pair or new pair, different keys on one index back to back, read round trips, ignored command bits, refused writes while `PENDING`, illegal opcodes, and address walks: in every match and action bank, the instruction bank and both counter banks, words at a base address and at each address one bit away, all hit in both orders |
+| `starve` | a command that waits through full-rate traffic and takes the first bubble, register accesses while it waits, `ABORT` of a waiting command, of `INIT` and with nothing pending, and `ABORT` swept across the bubble of a waiting `READ_COUNTER` in steps of one `clk` cycle, twice |
 | `ring` | ring registers, pass-through with hop counts, responses of every status, idle slots, `ERROR` and `BUSY` answers, core addresses without a register, unlisted bits |
 | `core_reset` | `rst_n` alone under traffic, with a read or write cut at seven phases after an odd and an even number of requests, a waiting command dropped, memories kept, configuration back to reset values |
 | `ring_reset` | `ring_rst_n` alone under traffic, once with nothing in flight and at nine phases after a launched request, one of them while the core runs a table command |
@@ -54,5 +54,6 @@ Every expected value comes from the model, which applies each table command whol
 | 0x08 | core reset cutting request `x` (`a`, `b`) at phase `n` in clk cycles, held `z` cycles, idle input then from slot `m` for `y` slots |
 | 0x09 | ring reset cutting request `x` (`a`, `b`) at phase `n` in ps, held `m` ring cycles, with `d` slots from slot `c` sent from the fall |
 | 0x0A | `n` idle cycles |
+| 0x0B | `ABORT` of the waiting command, with one bubble `m` `clk` edges after the edge that samples the `ABORT` word; then `COMMAND` and register `a` are read, and `a` must hold `c` if `ABORTED` is set or `n` if it is clear |
 | 0xA5 | header: `ALU_SLOTS` in `a`, operation count in `n`, slot count in `m` |
 | 0xFF | end |
