@@ -42,7 +42,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The key was registered only at the end of cycle 0, so the compare in cycle 2 saw the next vector's key. With ``ALU_SLOTS`` at 12, containers without a slot had no register at the end of cycle 5.
      - medium
      - Key copies per bank pair and the four indices are registered at the end of cycle 1. Pass-through containers are registered at the end of cycle 5.
-     - Bench run ``table``: back-to-back vectors with different keys on the same index. ``ALU_SLOTS`` below 16 is covered only if the chosen value is below 16.
+     - Bench run ``table``: back-to-back vectors with different keys on the same index. The build has ``ALU_SLOTS`` = 12, so every run checks containers 12 to 15 passing through.
    * - R7
      - Configuration registers behind gates enabled only by their write enables never see an edge in reset and keep random contents, and an X SRAM address with ``ce_in`` high wipes a bank in the kit's model.
      - medium

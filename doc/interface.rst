@@ -88,7 +88,7 @@ Processing of one vector
 4. **Hit.** The winning entry gives the instruction address, the two SALU enables and the SALU index. The action word is read from the winning way's action bank at the same index.
 5. **Miss.** The instruction at ``DEFAULT_INSTR`` runs, the action word is ``DEFAULT_ACTION``, and no SALU updates.
 6. **SALUs.** Each SALU k whose enable is set in the hit entry updates its counter pair at the entry's SALU index: counter 0 adds 1 and counter 1 adds the zero-extended half-container that ``SALU_FIELD`` names for k. Both wrap modulo 2^32. The SALU k result is the updated counter 1, or 0 when SALU k does not update.
-7. **ALUs.** Slot i of the instruction (i below ``ALU_SLOTS``) computes container i of the outgoing vector from the incoming vector, the action word, the SALU results and its immediate. Containers at or above ``ALU_SLOTS`` leave unchanged. The default build has ``ALU_SLOTS`` = 16; the value in use is readable in ``IDENT``.
+7. **ALUs.** Slot i of the instruction (i below ``ALU_SLOTS``) computes container i of the outgoing vector from the incoming vector, the action word, the SALU results and its immediate. Containers at or above ``ALU_SLOTS`` leave unchanged. The build has ``ALU_SLOTS`` = 12, so containers 12 to 15 always pass unchanged; the value in use is readable in ``IDENT``.
 
 Match entry
 -----------

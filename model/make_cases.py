@@ -3,6 +3,7 @@
 
 import copy
 import os
+import re
 import random
 import sys
 
@@ -33,11 +34,16 @@ def ring_flags(valid, kind=0, hop=0, status=0):
     return (valid << 15) | (kind << 13) | (hop << 8) | status
 
 
+# The slot count is the RTL's default, so that the cases follow the build.
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mau.v")) as rtl_file:
+    ALU_SLOTS = int(re.search(r"parameter\s+ALU_SLOTS\s*=\s*(\d+)", rtl_file.read()).group(1))
+
+
 class Scenario:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = Stage()
+        self.model = Stage(ALU_SLOTS)
         self.ops = []
         self.slots = []
         self.idle_vectors = []
@@ -977,7 +983,7 @@ def test_core_reset():
         configured.append(vector)
 
     # an entry for the reset configuration (every key field is half 0, seeds 0)
-    reset_model = Stage()
+    reset_model = Stage(ALU_SLOTS)
     flow = s.rng.getrandbits(512)
     reset_key = reset_model.key(flow)
     reset_index = reset_model.indices(flow)[2]

@@ -6,7 +6,7 @@
 // ALUs. The ring node on ring_clk gives software its registers and table
 // commands, which run in the core through a request and acknowledge handshake.
 module mau #(
-    parameter ALU_SLOTS = 16
+    parameter ALU_SLOTS = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,

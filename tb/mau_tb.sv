@@ -38,7 +38,9 @@ module mau_tb;
   localparam logic [15:0] KEY_SELECT_4 = 16'h0104;
   localparam logic [15:0] COMMAND = 16'h0130;
   localparam logic [15:0] ABORT = 16'h0131;
-  localparam logic [31:0] IDENT_VALUE = 32'h4A4D_0110;
+
+  // slot count that the cases were made for, from their header
+  logic [7:0] case_slots;
 
   typedef struct packed {
     logic        valid;
@@ -956,8 +958,8 @@ module mau_tb;
     repeat (2) @(ring_stepped);
     poll_status(32'hFFFF_FFFF, 32'h0, 100, "0 after power-up", value);
     read_ring_register(IDENT, value);
-    if (value != IDENT_VALUE)
-      fail($sformatf("IDENT %h, expected %h", value, IDENT_VALUE));
+    if (value != {16'h4A4D, 8'h01, case_slots})
+      fail($sformatf("IDENT %h, expected %h", value, {16'h4A4D, 8'h01, case_slots}));
     read_ring_register(RING_RESULT, value);
     if (value != 32'h0)
       fail($sformatf("RING_RESULT %h after power-up, expected 0", value));
@@ -1006,7 +1008,9 @@ module mau_tb;
     if (slot_count > 0 && (vectors[slot_count - 1][519:513] != 7'h0
                            || expected[slot_count - 1] == {16{32'h5A5A_A5A5}}))
       fail("vector or expected file missing or short");
-    if (op[247:232] != 16'd16)
+    // IDENT, read at power-up, must give the slot count that the cases were made for
+    case_slots = op[239:232];
+    if (op[247:232] < 16'd12 || op[247:232] > 16'd16)
       fail($sformatf("cases were made for ALU_SLOTS = %0d", op[247:232]));
 
     power_up();
