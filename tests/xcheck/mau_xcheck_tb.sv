@@ -18,7 +18,6 @@ localparam [15:0] RING_STATUS = 16'h0001;
 localparam [15:0] RING_RESULT = 16'h0002;
 localparam [15:0] KEY_SELECT_0 = 16'h0100;
 localparam [15:0] COMMAND = 16'h0130;
-localparam [31:0] IDENT_VALUE = 32'h4A4D_0110;
 
 integer failures = 0;
 reg gates_armed = 1'b0;
@@ -257,8 +256,9 @@ initial begin
 
     // ring registers, then a core register through the crossing
     ring_read(IDENT, value, status);
-    if (value !== IDENT_VALUE || status !== OK)
-        fail($sformatf("IDENT read %h status %b, expected %h OK", value, status, IDENT_VALUE));
+    // the low byte is the build's slot count, 12 to 16
+    if (value[31:8] !== 24'h4A4D01 || value[7:0] < 8'd12 || value[7:0] > 8'd16 || status !== OK)
+        fail($sformatf("IDENT read %h status %b, expected 4a4d01 and a slot count of 12 to 16, OK", value, status));
     ring_read(RING_STATUS, value, status);
     wait_idle(value);
     ring_read(RING_RESULT, value, status);
