@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = test
 SIGNOFF_CONFIG = signoff/mau.toml
 SIGNOFF_OUT = build/signoff
-SIGNOFF_THREADS = 8
+SIGNOFF_THREADS = 6
 PYTHON = python3
 
 include flow/flow.mk
@@ -44,8 +44,10 @@ ci-function:
 early: $(GLOBAL_PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GLOBAL_PLACE_ODB) --out $(SIGNOFF_OUT)/early
 
+# The flow's own make runs its steps in order, so the stages here run one after another.
 test: cases-check lint xcheck
-	$(MAKE) -j2 -Otarget ci-function ci-place
+	$(MAKE) ci-function
+	$(MAKE) ci-place
 	$(MAKE) early check-floorplan-bad
 
 clean:

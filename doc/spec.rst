@@ -72,7 +72,7 @@ The loop is the block's tightest path: regfile output (about 240 ps with derate)
 Operand select and ALUs
 -----------------------
 
-Cycle 5 selects operands A and B for every slot from 16 containers, two action words, two SALU results, and zero or the immediate for B. Each PHV bit fans out to 32 multiplexer inputs here, so the stage does nothing else. A NOP or reserved opcode is turned into "pass A" with A set to the slot's own container, so cycle 6 needs no copy of the incoming vector. Cycle 6 runs one 32-bit adder-subtractor, one comparator and the logic ops per slot, and a result multiplexer. With ``ALU_SLOTS`` below 16, containers without a slot are registered unchanged at the end of cycle 5.
+Cycle 5 selects operands A and B for every slot from 16 containers, two action words, two SALU results, and zero or the immediate for B. Each PHV bit fans out to two multiplexer inputs per slot here, 24 with the twelve slots of this build, so the stage does nothing else. A NOP or reserved opcode is turned into "pass A" with A set to the slot's own container, so cycle 6 needs no copy of the incoming vector. Cycle 6 runs one 32-bit adder-subtractor, one comparator and the logic ops per slot, and a result multiplexer. With ``ALU_SLOTS`` below 16, containers without a slot are registered unchanged at the end of cycle 5. The slot count is the one figure that moves the block's size much, and the specification allows 12 to 16. The first synthesis gave 79,527 cells at 16 slots and 66,346 at 12, both above the planned 50,000, so the build uses 12 and containers 12 to 15 pass through.
 
 Ring node and the core crossing
 -------------------------------
@@ -167,14 +167,14 @@ The clock raise to 1.125 GHz (888.9 ps) takes 37 ps from every path, and the ECO
 Floorplan
 =========
 
-The starting estimate is 8,000 um2 of standard cells and 10,545 um2 of macros. At 48% utilization that gives a core of about 38,600 um2, about 224 um wide and 172 um tall at 1.3:1, with the long side along the data flow. The first synthesis replaces these figures, and the floorplan script computes them from the netlist.
+The starting estimate is 8,000 um2 of standard cells and 10,545 um2 of macros. At 48% utilization that gives a core of about 38,600 um2, about 224 um wide and 172 um tall at 1.3:1, with the long side along the data flow. The floorplan script computes them from the netlist. At 12 slots the netlist holds 7,543 um2 of standard cells, 8,013 um2 once the scan flip-flops replace the plain ones, which gives a core of 224.2 x 172.3 um and a die of 226.4 x 174.4 um.
 
 .. code-block:: text
 
     north +--------------------------------------------------------------+
           |      |M0 ch M1 M2 ch M3|  IB   |                             |
    west   | in   |  match, 84 um   |       |   operand select            | east
-   phv_in | key  +-----------------+-------+   ALU slots 0..15           | phv_out
+   phv_in | key  +-----------------+-------+   ALU slots 0..11           | phv_out
           | xbar   PHV delay band, compare    SALU     output register   |
           | hash +-----------------+-----+                               |
           | ring |A0 ch A1 A2 ch A3|S0 S1|                               |

@@ -1,0 +1,72 @@
+# ORFS settings for mau on ASAP7, by stage of the flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = mau
+export DESIGN_NICKNAME = mau
+
+# Project paths, relative to the project root where make runs
+export FLOW_DIR = flow
+export CONSTRAINTS_DIR = constraints
+
+# Threads
+export NUM_CORES = 8
+
+# Sources
+include $(FLOW_DIR)/sources.mk
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+
+# Macros: four match banks, four action banks, the instruction bank and two SALU regfiles
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis maps at the slow corner, and every later stage times slow and fast
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Vt plan: LVT gives the flops, the clock buffers and most logic; RVT is there for
+# power recovery; SLVT is left to timing repair and must stay well under 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+include $(FLOW_DIR)/synth.mk
+
+# Floorplan: the core size comes from the netlist (floorplan.tcl), macros and pins
+# are placed by query, and scan flops replace plain ones before placement.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export START_UTILIZATION = 0.48
+export SCAN_KEEP_PATTERN = u_sync.*stage
+export CORE_ASPECT = 1.3
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement. Timing-driven global placement took 20 to 25 minutes here, mostly in its
+# own buffering passes, so placement is wirelength and routability driven and the
+# setup repair after it (place_repair.tcl) closes timing.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 0
+
+# Clock tree: the SDC is read again after the tree, with the port budgets taken
+# from the built tree, before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports: M8 and M9 need a resistance for the final IR analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,111 @@
+# Physical flow targets, included by the top Makefile and run from the project root.
+# Every stage reads the database that the stage before it saved, and make reruns a
+# stage only when that database or the stage's own scripts and settings changed.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS = 8
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mau/base
+FLOW_IMAGES = $(FLOW_WORK)/reports
+
+include flow/sources.mk
+include flow/synth.mk
+
+# Output paths
+SYNTH_NETLIST = $(FLOW_RESULTS)/1_synth.v
+SYNTH_ODB = $(FLOW_RESULTS)/1_synth.odb
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+GLOBAL_PLACE_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
+PLACE_SDC = $(FLOW_RESULTS)/3_place.sdc
+
+# After synthesis every Vt is open to repair, and the scan flops may be resized.
+DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# CI skips the stage reports, which take about half a minute a stage.
+FLOW_SKIP_REPORTS = 0
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+  SKIP_REPORT_METRICS=$(FLOW_SKIP_REPORTS)
+ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)"
+ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
+OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+CONSTRAINT_FILES = constraints/mau.sdc constraints/func.sdc constraints/shift.sdc flow/flow.sdc
+LAYOUT_SETTINGS = flow/config.mk flow/sources.mk
+
+.PHONY: synth floorplan place ci-place flow-images check-floorplan check-floorplan-bad flow-clean
+
+synth: $(SYNTH_ODB)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACE_ODB)
+
+# Synthesis
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(wildcard design.json) flow/synth.mk flow/sources.mk
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+
+$(SYNTH_NETLIST): $(FLOW_RESULTS)/1_2_yosys.v
+	cp $< $@
+
+# ORFS copies the SDC only when Yosys runs, so a constraint change is copied here.
+$(SYNTH_ODB): $(SYNTH_NETLIST) $(CONSTRAINT_FILES) $(LAYOUT_SETTINGS)
+	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS_LAYOUT) do-1_synth
+
+# Floorplan: size, scan swap, macros and pins, taps, power grid
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl flow/scan_swap.tcl
+	$(ORFS_LAYOUT) do-2_1_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/pins.tcl
+	$(ORFS_LAYOUT) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS_LAYOUT) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS_LAYOUT) do-2_4_floorplan_pdn
+
+$(FLOORPLAN_ODB): $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS_LAYOUT) do-2_floorplan
+
+# Placement: global placement, scan stitching, repair, detailed placement
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOORPLAN_ODB)
+	$(ORFS_LAYOUT) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS_LAYOUT) do-3_2_place_iop
+
+$(GLOBAL_PLACE_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(ORFS_LAYOUT) do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(GLOBAL_PLACE_ODB) flow/place_repair.tcl
+	$(ORFS_LAYOUT) do-3_4_place_resized
+
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS_LAYOUT) do-3_5_place_dp
+
+$(PLACE_ODB): $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(ORFS_LAYOUT) do-3_place do-3_place.sdc
+
+# CI: through global placement, then the flow's own checks on that database
+ci-place: FLOW_SKIP_REPORTS = 1
+ci-place: $(GLOBAL_PLACE_ODB)
+	CI_ODB=$(GLOBAL_PLACE_ODB) CI_MODE=func $(ORFS_LAYOUT) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func
+	CI_ODB=$(GLOBAL_PLACE_ODB) CI_MODE=shift $(ORFS_LAYOUT) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift
+	ODB=$(GLOBAL_PLACE_ODB) SETTINGS=flow/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACE_ODB)
+	ODB=$(PLACE_ODB) SETTINGS=flow/config.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+# The check must fail on settings that let signals reach M9.
+check-floorplan-bad: $(GLOBAL_PLACE_ODB)
+	! ODB=$(GLOBAL_PLACE_ODB) SETTINGS=tests/cases/floorplan/top_layer_m9.mk $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+# Layout and density pictures of the placed database
+flow-images: $(PLACE_ODB)
+	mkdir -p $(FLOW_IMAGES)
+	ODB=$(PLACE_ODB) IMAGES=$(FLOW_IMAGES) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/images.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
