@@ -43,4 +43,4 @@ Supply pins are on M9. The block's static IR drop is measured from those pins, w
 Deliverables
 ============
 
-For each stepping (base at 1.08 GHz and ECO at 1.125 GHz) the block delivers GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF and the SDC of each mode, built by ``make handoff``, and the sign-off configuration that judged it.
+For each stepping (base at 1.08 GHz and ECO at 1.125 GHz) the block is to deliver GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF and the SDC of each mode, and the sign-off configuration that judged it. The flow does not build these views yet.

@@ -1,0 +1,59 @@
+=====
+Runs
+=====
+
+Each run that decided something has a record beside this table. Slacks are at the slow corner (SS, 0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 3% setup uncertainty in. Placement slacks use ideal clocks and estimated wires. Area is standard-cell area without taps, fill or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, 16 slots, serial CRC
+     - 949a0b6
+     - synthesis
+     - -524 (no wires)
+     - -249,544
+     - not run
+     - not run
+     - not run
+     - 8,541
+     - `First synthesis <2026-12-19-first-synthesis.rst>`_
+   * - synthesis after the hash change, 16 and 12 slots
+     - 624cafa
+     - synthesis
+     - +93 (no wires, 16 slots)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,649 / 7,321
+     - `First synthesis <2026-12-19-first-synthesis.rst>`_
+   * - trial to global route, 12 slots, earlier flow scripts
+     - a0698e0 with uncommitted flow scripts
+     - global route
+     - +5 placed, -265 after the tree, -190 at global route
+     - -190,182 at global route
+     - -7 placed
+     - 0
+     - not run
+     - 7,916 placed
+     - `First placement <2026-12-20-first-placement.rst>`_
+   * - placement from the committed flow, 12 slots
+     - 095bbcb
+     - detailed placement
+     - -0.48
+     - -0.53
+     - -8 (not yet repaired)
+     - not run
+     - not run
+     - 8,542
+     - `First placement <2026-12-20-first-placement.rst>`_
