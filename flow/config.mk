@@ -56,7 +56,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_SETUP_MARGIN = 0
+
+# Setup repair after placement aims 40 ps above zero, the margin that the clock raise
+# to 1.125 GHz needs. It cost 0.2% of SLVT cells on the first full placement.
+export PLACE_SETUP_MARGIN = 40
 
 # Clock tree: the SDC is read again after the tree, with the port budgets taken
 # from the built tree, before timing repair.

@@ -57,3 +57,13 @@ Each run that decided something has a record beside this table. Slacks are at th
      - not run
      - 8,542
      - `First placement <2026-12-20-first-placement.rst>`_
+   * - placement with a 40 ps setup margin
+     - this record's commit
+     - detailed placement
+     - +41.64 (worst slack)
+     - 0
+     - -8.5 (not yet repaired)
+     - not run
+     - not run
+     - 8,523
+     - `First placement <2026-12-20-first-placement.rst>`_

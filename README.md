@@ -6,21 +6,21 @@ Jacana-MAU is one match-action stage of a 12.8 Tb/s switch pipeline, placed 192 
 
 ## Targets and results
 
-Figures are from commit 095bbcb (RTL a0698e0) unless a row says otherwise; the run records are in `runs/`. The design is **not signed off**: no clock tree, routing or whole sign-off run has been made with the committed flow yet.
+Figures are from the placement with a 40 ps setup margin (RTL a0698e0, flow as committed with the record of that run) unless a row says otherwise; the run records are in `runs/`. The design is **not signed off**: no clock tree, routing or whole sign-off run has been made with the committed flow yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.08 GHz (925.9 ps), setup at SS 0.63 V 100 C | worst setup slack -0.48 ps after placement, ideal clocks | run "First placement" |
-| Clock raise | 1.125 GHz by timing ECO | not started | |
+| Core clock | 1.08 GHz (925.9 ps), setup at SS 0.63 V 100 C | worst setup slack +41.6 ps after placement, ideal clocks | run "First placement" |
+| Clock raise | 1.125 GHz by timing ECO | not started; placement holds the 40 ps margin it needs, before the clock tree | |
 | Ring clock, scan shift | 200 MHz; 100 MHz in shift | constrained; `signoff --early` passes in both modes | CI run of this commit |
 | Port budgets | vector in 40%, out 38%, ring 2.5 ns | in the SDC from the mean clock arrival; `--early` sdc check passes | CI run |
 | Hold | SS and FF, 10 ps uncertainty | not yet: hold is repaired after the clock tree | |
 | Latency | at most 10 cycles | 7 cycles | bench `workload`, `FIGURE latency_cycles 7` |
 | Throughput | one vector per cycle | 100% | bench `workload`, `FIGURE vector_rate_pct 100` |
-| Size | about 50,000 placed cells, `ALU_SLOTS` 12 to 16 | 69,758 placed cells at `ALU_SLOTS` = 12 (79,527 cells after synthesis at 16) | runs "First synthesis", "First placement" |
+| Size | about 50,000 placed cells, `ALU_SLOTS` 12 to 16 | 69,662 placed cells at `ALU_SLOTS` = 12 (79,527 cells after synthesis at 16) | runs "First synthesis", "First placement" |
 | Starting utilization | 48% | 48.05% at the floorplan, 50% after placement | run "First placement" |
 | Macros | 11 | 11, 10,545 um2 | floorplan log |
-| Vt mix | SLVT at most 28% | 0.3% after placement | run "First placement" |
+| Vt mix | SLVT at most 28% | 0.5% after placement | run "First placement" |
 | Layers | signals M1 to M7, power M8 and M9 | `MAX_ROUTING_LAYER` M7, grid to M9 | floorplan check in CI |
 | Static IR drop | 2.5% per rail | not run (needs a routed database) | |
 | Sign-off | `SIGNOFF PASS` | lock, design, bench, mutants and coverage pass; `--early` passes; the rest not run | CI |
