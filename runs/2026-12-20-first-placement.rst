@@ -92,4 +92,4 @@ These are the next work: SRAM clock pins taken off the tree before it is built a
 What was not run
 ================
 
-No run reached detailed routing, so there is no DRC, antenna, IR or sign-off figure yet, and hold was not repaired in the committed flow's runs. The committed flow's placements have not been routed globally either.
+No run reached detailed routing, so there is no DRC, antenna, IR or sign-off figure yet, and hold was not repaired in the committed flow's runs. The committed flow's zero-margin placement was routed globally once, by a development script outside the flow, in 53 minutes: 151 overflowed edges (M2 28, M4 36, M6 87), at most 4 in one tile, and 33% of the routing resource used. The overflow sits where the estimated congestion is above 100%, in the band between the macro rows east of x = 100 um, under the operand select and the ALUs. A placement density of 0.5 in place of 0.6 did not move that hot spot and cost about 8 ps. The first routed run has to clear it, for example with blockages over the macro channels or a wider band, before detailed routing starts.

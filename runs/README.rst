@@ -49,11 +49,11 @@ Each run that decided something has a record beside this table. Slacks are at th
      - `First placement <2026-12-20-first-placement.rst>`_
    * - placement from the committed flow, 12 slots
      - 095bbcb
-     - detailed placement
+     - detailed placement, then a trial global route
      - -0.48
      - -0.53
      - -8 (not yet repaired)
-     - not run
+     - 151 edges
      - not run
      - 8,542
      - `First placement <2026-12-20-first-placement.rst>`_
