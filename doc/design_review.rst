@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R7
      - Configuration registers behind gates enabled only by their write enables never see an edge in reset and keep random contents, and an X SRAM address with ``ce_in`` high wipes a bank in the kit's model.
      - medium
-     - The reset is ORed into the enable of every gate whose registers have a reset value. A register stage after each synchronizer distributes the reset on clock edges. SRAM enables come only from reset flops.
+     - The reset is ORed into the enable of every gate whose registers have a reset value. A register stage after each synchronizer distributes the reset on clock edges. SRAM enables come only from reset flops, or from the two entry-write stages of R13, which the reset flushes within two cycles.
      - The four-state reset simulation (``make xcheck``), which passes and was seen to fail on a copy of the RTL with one reset term removed, and the sign-off gate-level runs from random starts, which have not run yet.
    * - R8
      - With ``phv_in_valid`` high in every cycle a table command waits forever, and the single-entry handshake answers every later request BUSY.
@@ -63,6 +63,41 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The base tree is built to 44 ps at the port registers.
      - The project's skew script on the routed base database, and sign-off of the ECO revision. Status: not yet run (no clock tree so far).
+
+Second review
+=============
+
+A second reading of the plan against the requirements found four more cases. Each row says what the design does about it and which test shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, status
+   * - R11
+     - Under full-rate traffic a ``WRITE_ENTRY`` waits for a bubble with its request still in flight, so the ``ABORT`` that would free it is answered BUSY, and so is every register access.
+     - high
+     - A ``COMMAND`` write is answered as soon as the command is accepted, and the command then waits in the core. Register accesses and ``ABORT`` pass it. A second ``COMMAND`` or a staging write while ``PENDING`` is set is refused with ERROR, so nothing overwrites the waiting command. ``COMMAND`` reads back whether it ran or was aborted.
+     - Bench run ``starve``: with no bubble at all, a configuration write and read complete, a second ``COMMAND`` and the staging writes are refused, ``ABORT`` completes and ``COMMAND`` reads ``ABORTED``, and the table keeps its old entry. Passes; the design needed no change.
+   * - R12
+     - After an odd number of requests ``ring_rst_n`` alone clears the ring's request toggle to 0 while the core's copy is 1. When the core leaves the wait, it sees a change and runs the stale request registers under live traffic.
+     - high
+     - The core takes every change of the synchronized toggle as seen, run or not, and runs nothing while it sees the ring in reset. It reloads ``acknowledge`` from the toggle during the ring reset, and the ring side launches nothing until the two agree.
+     - Bench run ``ring_reset``: the last request before the reset is a ``WRITE_COUNTER`` (odd and even counts), counters are then read back, and a command left waiting through the reset completes with each later request reporting its own result. Passes; the design needed no change.
+   * - R13
+     - A core reset lands between the match bank write and the action bank write of a ``WRITE_ENTRY``. The new key is valid with the old action data, and a vector in the first cycle after the reset runs the new instruction on it.
+     - medium
+     - The two stages that carry a started entry write from the match bank to the action bank have no reset, so the action write always follows the match write. The reset clears the first token stage, so those stages hold zero within two cycles of any reset.
+     - Bench run ``core_reset``: the reset falls at 22 points around the bubble and vectors with the new key follow it from edge E + 3. Each must see the old pair or the new pair. This failed on the earlier RTL (a mix at four of the points) and passes now.
+   * - R14
+     - A ``rst_n`` pulse of 1 ns gives an internal reset of three or four core cycles, which the ring, sampling every 5 ns, can miss. The ring then reports a cut request done, or waits for ever.
+     - medium
+     - ``core_down`` holds the reset for at least 16 ``clk`` cycles after release, about 14 ns at 1.125 GHz, which is longer than two ring periods, so the ring always sees it and ends the request with RESET.
+     - Bench run ``core_reset``: pulses of 0.9 ns and 0.3 ns while a register write is in flight. ``CORE_IN_RESET`` is seen, the request ends with RESET and the next request runs. Passes; the design needed no change.
 
 Status
 ======

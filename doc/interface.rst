@@ -381,7 +381,7 @@ Core reset (``rst_n``)
 
 - From the second rising edge of ``clk`` after ``rst_n`` falls, ``phv_out_valid`` is low and no vector is accepted. Vectors in flight are lost. ``phv_out_data`` keeps its last value.
 - The first vector accepted after release is the one sampled at edge *E* + 3. It leaves after edge *E* + 10.
-- Core registers return to their reset values, and a pending table command is dropped. The memories keep their contents.
+- Core registers return to their reset values, and a pending table command is dropped. The memories keep their contents. A ``WRITE_ENTRY`` whose bubble has reached the match banks still writes the action bank two cycles later, so every vector after the reset sees the entry's old pair of words or its new pair, never a mix.
 - The ring keeps running. While ``CORE_IN_RESET`` is set, requests for core registers are answered RESET. A request in flight when the core reset asserts ends with ``LAST_STATUS`` = RESET. It may or may not have taken effect in the core, but it never runs after the reset.
 - ``CORE_IN_RESET`` stays set until at least 16 ``clk`` cycles after release and a few ``ring_clk`` cycles more. Once it clears and ``IN_FLIGHT`` is clear, the next core request runs normally.
 

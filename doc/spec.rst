@@ -90,6 +90,8 @@ Table commands
 
 The core side holds the staging registers, the configuration registers and one pending command. When the command finds a bubble in the input register, a token enters the pipeline with that bubble, and each memory port does the command's access when the token reaches its stage: the match banks in cycle 1, the action and instruction banks and the regfile read in cycle 3, and the regfile write in cycle 4. Read data is captured into the staging registers in the cycle after the read. Since the bubble carries no vector, the token never competes with a vector for a port. ``INIT`` sends one token per bubble with its own index, so its index travels with the token.
 
+A ``WRITE_ENTRY`` writes the match bank in cycle 1 and the action bank in cycle 3. If a core reset cleared the token between the two, the entry would be left with the new key and the old action word, and a vector arriving just after the reset would hit it. So the two stages that carry a started entry write from the match bank to the action bank (the way bits, with the token's index and ``STAGE_ACTION``) have no reset, and the action write always follows the match write. The reset clears the token in cycle 1 at once, so these stages hold zero within two cycles of any reset and need no reset of their own.
+
 Memories
 ========
 

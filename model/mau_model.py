@@ -165,6 +165,19 @@ class Stage:
         self.last_status = OK
         self.ring_result = 0
 
+    def core_reset(self, entry_started=False):
+        """Core reset. A pending command is dropped, except a WRITE_ENTRY whose bubble has
+        reached the match banks: that one still writes its action word, so it lands whole."""
+        if entry_started:
+            assert self.pending and self.waiting and self.command & 0xF == WRITE_ENTRY
+            self.bubble()
+        self.reset_core()
+
+    def ring_reset(self):
+        """Ring reset. The core keeps its registers, memories and any waiting command, and no
+        request that the core has already run runs again."""
+        self.reset_ring()
+
     # vector path
 
     def key(self, vector):

@@ -148,6 +148,18 @@ module mau_table_engine (
         end
     end
 
+    // Entry write between the match and action banks
+    // These two stages have no reset. A WRITE_ENTRY whose match word went in must also
+    // write its action word, or a core reset in between would pair a new key with old
+    // action data. The reset clears token_s1 within a cycle, so these flush to zero.
+    reg  [3:0] entry_write_s2;
+    reg  [3:0] entry_write_s3;
+
+    always @(posedge clk) begin
+        entry_write_s2 <= (token_s1 & (opcode == WRITE_ENTRY)) ? way_select : 4'd0;
+        entry_write_s3 <= entry_write_s2;
+    end
+
     reg  [7:0] token_index_s1;
     reg  [7:0] token_index_s2;
     reg  [7:0] token_index_s3;
@@ -156,7 +168,7 @@ module mau_table_engine (
 
     mau_clock_gate u_gate_token (
         .clk       (clk),
-        .enable    (take | token_s1 | token_s2 | token_s3),
+        .enable    (take | token_s1 | token_s2 | token_s3 | (|entry_write_s2)),
         .scan_en   (scan_en),
         .gated_clk (token_clk)
     );
@@ -178,8 +190,8 @@ module mau_table_engine (
     assign table_match_data   = is_init ? 128'd0 : staging_match;
 
     // Action and instruction banks and counter read at stage 3
-    assign table_action_enable      = (token_s3 & is_entry) ? way_select : 4'd0;
-    assign table_action_write       = (token_s3 & (opcode == WRITE_ENTRY)) ? way_select : 4'd0;
+    assign table_action_enable      = ((token_s3 & (opcode == READ_ENTRY)) ? way_select : 4'd0) | entry_write_s3;
+    assign table_action_write       = entry_write_s3;
     assign table_action_index       = token_index_s3;
     assign table_action_data        = staging_action;
     assign table_instruction_enable = token_s3 & is_instruction;

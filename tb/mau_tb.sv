@@ -21,6 +21,8 @@ module mau_tb;
   localparam logic [7:0] OP_RING_RESET = 8'h09;
   localparam logic [7:0] OP_WAIT = 8'h0A;
   localparam logic [7:0] OP_ABORT_RACE = 8'h0B;
+  localparam logic [7:0] OP_FULL_RATE = 8'h0C;
+  localparam logic [7:0] OP_PARITY = 8'h0D;
   localparam logic [7:0] OP_HEADER = 8'hA5;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -153,8 +155,12 @@ module mau_tb;
   int ring_edge = 0;
   realtime ring_edge_at [0:63];
 
-  always @(posedge clk)
+  realtime clk_edge_at = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge_at = $realtime;
     cycle = cycle + 1;
+  end
 
   always @(posedge ring_clk) begin
     ring_edge_at[(ring_edge + 1) & 63] = $realtime;
@@ -176,10 +182,19 @@ module mau_tb;
   int idle_count = 0;
   int idle_position = 0;
   bit bubble_due = 1'b0;
+  int bubble_at = -1;
+  int bubbles_sent = 0;
+
+  // Idle slots may carry a second accepted output, from this slot on (-1 for none). All
+  // vectors with two outputs since the last core reset must agree on one of them.
+  int idle_alternative = -1;
+  int table_outcome = 0;
 
   // input record by edge
   bit           sent_valid [0:15];
   logic [511:0] sent_expected [0:15];
+  logic [511:0] sent_alternative [0:15];
+  bit           sent_has_alternative [0:15];
   int           sent_slot [0:15];
 
   logic [511:0] last_out = '0;
@@ -226,6 +241,8 @@ module mau_tb;
     end else if (phv_out_valid !== want_valid) begin
       fail($sformatf("phv_out_valid %b at edge %0d, expected %b (slot %0d)", phv_out_valid, t, want_valid,
                      sent_slot[r]));
+    end else if (want_valid && sent_has_alternative[r]) begin
+      check_either(r);
     end else if (want_valid && phv_out_data !== want_data) begin
       fail($sformatf("slot %0d: phv_out_data\n    seen     %h\n    expected %h", sent_slot[r], phv_out_data,
                      want_data));
@@ -253,13 +270,33 @@ module mau_tb;
       latency = t - window_first_edge;
   endtask
 
+  // an output that may show the old table words (1) or the new ones (2), the same as before
+  task automatic check_either(int r);
+    int outcome;
+    outcome = 0;
+    if (phv_out_data === sent_expected[r])
+      outcome = 1;
+    else if (phv_out_data === sent_alternative[r])
+      outcome = 2;
+    if (outcome == 0)
+      fail($sformatf("slot %0d: phv_out_data shows neither the old nor the new table words\n    seen     %h\n    old      %h\n    new      %h",
+                     sent_slot[r], phv_out_data, sent_expected[r], sent_alternative[r]));
+    else if (table_outcome != 0 && outcome != table_outcome)
+      fail($sformatf("slot %0d: phv_out_data shows the %s table words after vectors that saw the other ones",
+                     sent_slot[r], outcome == 1 ? "old" : "new"));
+    else
+      table_outcome = outcome;
+  endtask
+
   task automatic drive_slot(int e);
     int index;
+    int alternative;
     bit valid;
     logic [511:0] data;
     logic [511:0] want;
 
     index = -1;
+    alternative = -1;
     if (segment_left > 0) begin
       index = segment_next;
       if (window_length > 0 && index - segment_start == window_offset) begin
@@ -271,10 +308,12 @@ module mau_tb;
         window_last_edge = e;
       segment_next++;
       segment_left--;
-    end else if (bubble_due) begin
+    end else if (bubble_due || e == bubble_at) begin
       bubble_due = 1'b0;
     end else if (idle_count > 0) begin
       index = idle_start + idle_position;
+      if (idle_alternative >= 0)
+        alternative = idle_alternative + idle_position;
       idle_position = (idle_position + 1) % idle_count;
     end
 
@@ -291,7 +330,11 @@ module mau_tb;
     phv_in_data = data;
     sent_valid[e & 15] = valid;
     sent_expected[e & 15] = want;
+    sent_alternative[e & 15] = alternative >= 0 ? expected[alternative] : '0;
+    sent_has_alternative[e & 15] = alternative >= 0;
     sent_slot[e & 15] = index;
+    if (!valid)
+      bubbles_sent++;
   endtask
 
   initial begin
@@ -300,6 +343,8 @@ module mau_tb;
     for (int i = 0; i < 16; i++) begin
       sent_valid[i] = 1'b0;
       sent_expected[i] = '0;
+      sent_alternative[i] = '0;
+      sent_has_alternative[i] = 1'b0;
       sent_slot[i] = -1;
     end
     forever begin
@@ -336,6 +381,9 @@ module mau_tb;
   ring_slot_t ring_sent_2;
   int next_id = 1;
   event ring_stepped;
+
+  // core requests launched since the last ring reset
+  int launches = 0;
 
   function automatic ring_word_t make_word(logic valid, logic [1:0] kind, logic [4:0] hop, logic [15:0] addr,
                                            logic [31:0] data, logic [1:0] status);
@@ -436,6 +484,9 @@ module mau_tb;
     forever begin
       @(negedge ring_clk);
       check_ring(ring_sent_2, ring_seen);
+      if (ring_sent_2.word.valid && ring_sent_2.word.kind <= WRITE_REQUEST && ring_sent_2.word.hop == 5'd0
+          && ring_sent_2.word.addr >= 16'h0100 && ring_seen.valid && ring_seen.status == OK)
+        launches++;
       if (ring_sent_2.id != 0)
         ring_answers.push_back('{ring_sent_2.id, ring_seen, ring_sent_2.sample_edge});
       ring_sent_2 = ring_sent_1;
@@ -701,9 +752,51 @@ module mau_tb;
       races_ran++;
   endtask
 
+  // marks in st[0] the start, or checks the end, of a stretch that sends no bubble
+  int full_rate_mark = -1;
+
+  task automatic op_full_rate(logic [255:0] op);
+    if (op[0]) begin
+      full_rate_mark = bubbles_sent;
+    end else if (full_rate_mark < 0) begin
+      fail("end of a full-rate stretch that never started");
+    end else begin
+      if (bubbles_sent != full_rate_mark)
+        fail($sformatf("%0d bubbles sent during a full-rate stretch", bubbles_sent - full_rate_mark));
+      full_rate_mark = -1;
+    end
+  endtask
+
+  function automatic string parity_name(bit odd);
+    if (odd)
+      return "an odd count";
+    return "an even count";
+  endfunction
+
+  // one read of a, expecting c, when the launch count's parity is not st[0]
+  task automatic op_parity(logic [255:0] op);
+    logic [1:0] status;
+    logic [31:0] result;
+    if ((launches & 1) != int'(op[0])) begin
+      core_request(READ_REQUEST, op[247:232], 32'h0, status, result);
+      if (status != OK || result != op[199:168])
+        fail($sformatf("padding read of %h ended %s %h, expected OK %h", op[247:232], status_name(status),
+                       result, op[199:168]));
+    end
+    if ((launches & 1) != int'(op[0]))
+      fail($sformatf("%0d core requests launched since the ring reset, expected %s", launches,
+                     parity_name(op[0])));
+  endtask
+
   // Core reset, optionally cutting a core request launched just before it. The
-  // fall is placed 0.2 ns after a clk edge, phase clk edges after the launch
-  // edge, or once the result has landed.
+  // fall is placed fall_ps after a clk edge, phase clk edges after the launch
+  // edge, or once the result has landed. With bubble_timed, the bench sends one
+  // bubble for the waiting command instead, and the fall comes edges clk edges
+  // (signed) from the one that samples it. A nonzero pulse_ps releases the reset
+  // that long after its fall.
+  int table_old = 0;
+  int table_new = 0;
+
   task automatic op_core_reset(logic [255:0] op);
     bit has_request;
     logic [1:0] kind;
@@ -730,6 +823,11 @@ module mau_tb;
     realtime answer_time;
     logic [31:0] result;
     logic [1:0] last;
+    bit bubble_timed;
+    int pulse_ps;
+    int fall_ps;
+    int alternative;
+    int edges;
 
     has_request = op[39];
     kind = op[38:37];
@@ -738,6 +836,11 @@ module mau_tb;
     read_value = op[199:168];
     phase = op[135:104];
     hold = int'(op[71:40]);
+    bubble_timed = op[36];
+    pulse_ps = int'(op[35:24]);
+    fall_ps = op[7:0] == 8'd0 ? 200 : 10 * int'(op[7:0]);
+    alternative = int'(op[167:136]) - 1;
+    edges = int'($signed(op[135:104]));
     fallen = 1'b0;
     released = 1'b0;
     landed = 1'b0;
@@ -760,12 +863,20 @@ module mau_tb;
 
     fork
       begin
-        if (phase == 32'hFFFF_FFFF)
-          wait (landed);
-        else
-          repeat (int'(phase)) @(posedge clk);
-        @(posedge clk);
-        #0.2;
+        if (bubble_timed) begin
+          bubble_at = cycle + 8;
+          do begin
+            @(posedge clk);
+            #(fall_ps / 1000.0);
+          end while (cycle < bubble_at + edges);
+        end else begin
+          if (phase == 32'hFFFF_FFFF)
+            wait (landed);
+          else
+            repeat (int'(phase)) @(posedge clk);
+          @(posedge clk);
+          #(fall_ps / 1000.0);
+        end
         rst_n = 1'b0;
         fall_time = $realtime;
         release_edge = -1;
@@ -774,12 +885,21 @@ module mau_tb;
         idle_start = int'(op[103:72]);
         idle_count = int'(op[23:8]);
         idle_position = 0;
+        idle_alternative = alternative;
+        table_outcome = 0;
         fallen = 1'b1;
-        repeat (hold) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
-        release_edge = cycle + 1;
-        release_time = $realtime + period_ns / 2.0;
+        if (pulse_ps > 0) begin
+          #(pulse_ps / 1000.0);
+          rst_n = 1'b1;
+          release_edge = cycle + 1;
+          release_time = clk_edge_at + period_ns;
+        end else begin
+          repeat (hold) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          release_edge = cycle + 1;
+          release_time = $realtime + period_ns / 2.0;
+        end
         released = 1'b1;
       end
       begin
@@ -817,8 +937,9 @@ module mau_tb;
             end
           end
 
-          // while the core is in reset: a word to pass, a core request, a status read
-          if (seen_reset && !extras_sent) begin
+          // While the core is in reset: a word to pass, a core request, a status read. A reset
+          // shorter than a clk cycle may have ended by the time they arrive, so it sends none.
+          if (seen_reset && !extras_sent && pulse_ps == 0) begin
             ring_push(pass_slot());
             ring_push(request_slot(WRITE_REQUEST, KEY_SELECT_4, 32'h15, RESET, 32'h0, 32'h0));
             slot = status_slot();
@@ -862,6 +983,24 @@ module mau_tb;
                          read_value));
       end
     end
+
+    // the table words that the vectors after the release saw
+    if (alternative >= 0) begin
+      while (cycle < release_edge + 12)
+        @(vector_stepped);
+      if (table_outcome == 1)
+        table_old++;
+      else if (table_outcome == 2)
+        table_new++;
+      else
+        fail("no vector after the core reset showed either the old or the new table words");
+      if (table_outcome == 1)
+        $display("core reset %0d ps after edge %0d from the entry write's bubble: old words", fall_ps, edges);
+      else if (table_outcome == 2)
+        $display("core reset %0d ps after edge %0d from the entry write's bubble: new words", fall_ps, edges);
+      else
+        $display("core reset %0d ps after edge %0d from the entry write's bubble: neither", fall_ps, edges);
+    end
   endtask
 
   // Ring reset at phase ps after a launch slot, with traffic started at the fall
@@ -883,6 +1022,11 @@ module mau_tb;
     hold = int'(op[103:72]);
     traffic_count = int'(op[167:136]);
     fallen = 1'b0;
+    if (op[71:40] != 0 && (launches & 1) != (op[71:40] == 1 ? 1 : 0))
+      fail($sformatf("%0d core requests launched before the ring reset, expected %s", launches,
+                     parity_name(op[71:40] == 1)));
+    else if (op[71:40] != 0)
+      $display("ring reset after %0d launched core requests", launches);
 
     if (has_request) begin
       slot = request_slot(kind, op[247:232], op[231:200], OK, kind == WRITE_REQUEST ? op[231:200] : 32'h0,
@@ -896,6 +1040,7 @@ module mau_tb;
       begin
         #(phase_ps / 1000.0);
         ring_rst_n = 1'b0;
+        launches = 0;
         ring_release_edge = -1;
         ring_fall_edge = ring_edge + 1;
         ring_powerup = 1'b0;
@@ -955,6 +1100,7 @@ module mau_tb;
     @(ring_stepped);
     ring_rst_n = 1'b1;
     ring_release_edge = ring_edge + 1;
+    launches = 0;
     repeat (2) @(ring_stepped);
     poll_status(32'hFFFF_FFFF, 32'h0, 100, "0 after power-up", value);
     read_ring_register(IDENT, value);
@@ -1029,6 +1175,7 @@ module mau_tb;
           idle_start = int'(op[135:104]);
           idle_count = int'(op[103:72]);
           idle_position = 0;
+          idle_alternative = -1;
         end
         OP_RING: op_ring(pc);
         OP_RING_WAIT: op_ring_wait(op);
@@ -1036,6 +1183,8 @@ module mau_tb;
         OP_RING_RESET: op_ring_reset(op);
         OP_WAIT: repeat (int'(op[135:104])) @(vector_stepped);
         OP_ABORT_RACE: op_abort_race(op);
+        OP_FULL_RATE: op_full_rate(op);
+        OP_PARITY: op_parity(op);
         default: begin
           fail($sformatf("unknown operation %h at script line %0d", op[255:248], pc));
           pc = op_count;
@@ -1054,6 +1203,16 @@ module mau_tb;
       if (races_dropped == 0 || races_ran == 0)
         fail("the ABORT sweep never saw both outcomes");
     end
+
+    // the entry write sweep must have met both outcomes
+    if (table_old + table_new > 0) begin
+      $display("Entry write cut by a core reset: %0d kept the old words, %0d took the new ones", table_old,
+               table_new);
+      if (table_old == 0 || table_new == 0)
+        fail("the entry write sweep never saw both outcomes");
+    end
+    if (full_rate_mark >= 0)
+      fail("a full-rate stretch was never closed");
 
     if (window_length > 0) begin
       if (window_cycles != window_length || latency < 0)

@@ -12,6 +12,8 @@ The testbench `tb/mau_tb.sv` is run once for each test with `+test=NAME` and rea
 
 Every expected value comes from the model, which applies each table command whole at the bubble that carries it. The bench makes that bubble the command's own: a command that must meet vectors is written while the idle input repeats vectors that change no state (a miss, or a hit without SALUs), and the next traffic segment then starts with vectors and puts the command's bubble where the model has it.
 
+One case has two right answers. When a core reset cuts a `WRITE_ENTRY` near its bubble, the entry may keep its old pair of words or take the new pair. The model gives both outputs for the vectors that follow, the second set in slots of its own, and the bench accepts either as long as every vector after the reset agrees on one.
+
 ## Runs
 
 | Test | What it covers |
@@ -20,10 +22,10 @@ Every expected value comes from the model, which applies each table command whol
 | `alu` | every opcode in every slot, every operand select, immediates, the ignored bit 5 of the B field, edge values, an entry with both action words and both SALUs |
 | `salu` | back-to-back, gap-one and gap-two updates of one index, both SALUs, wrap-around, `READ_COUNTER`, `WRITE_COUNTER` and `INIT` each between two vectors on the same index, `INIT` up to index 255, every half-container as the field of each SALU |
 | `table` | each memory written under traffic, an entry rewritten and a cuckoo move seen as old pair or new pair, different keys on one index back to back, read round trips, ignored command bits, refused writes while `PENDING`, illegal opcodes, and address walks: in every match and action bank, the instruction bank and both counter banks, words at a base address and at each address one bit away, all hit in both orders |
-| `starve` | a command that waits through full-rate traffic and takes the first bubble, register accesses while it waits, `ABORT` of a waiting command, of `INIT` and with nothing pending, and `ABORT` swept across the bubble of a waiting `READ_COUNTER` in steps of one `clk` cycle, twice |
+| `starve` | a command that waits through full-rate traffic and takes the first bubble, register accesses while it waits, `ABORT` of a waiting command, of `INIT` and with nothing pending, `ABORT` swept across the bubble of a waiting `READ_COUNTER` in steps of one `clk` cycle, twice, and a starved `WRITE_ENTRY` aborted with no bubble from its staging to the `ABORT` (configuration write and read, refused `COMMAND` and `STAGE_*` writes, `ABORTED` read back, entry unchanged) |
 | `ring` | ring registers, pass-through with hop counts, responses of every status, idle slots, `ERROR` and `BUSY` answers, core addresses without a register, unlisted bits |
-| `core_reset` | `rst_n` alone under traffic, with a read or write cut at seven phases after an odd and an even number of requests, a waiting command dropped, memories kept, configuration back to reset values |
-| `ring_reset` | `ring_rst_n` alone under traffic, once with nothing in flight and at nine phases after a launched request, one of them while the core runs a table command |
+| `core_reset` | `rst_n` alone under traffic, with a read or write cut at seven phases after an odd and an even number of requests, a waiting command dropped, memories kept, configuration back to reset values, resets of 0.9 ns and 0.3 ns cutting a register write, and a reset swept from four `clk` edges before the bubble of a `WRITE_ENTRY` to six after it, at 0.2 ns and 0.7 ns into the cycle |
+| `ring_reset` | `ring_rst_n` alone under traffic, once with nothing in flight and at nine phases after a launched request, one of them while the core runs a table command; after an odd and an even number of launches, with a `WRITE_COUNTER` as the last request and counting vectors and bubbles through the reset, and with a `WRITE_ENTRY` still waiting under full-rate traffic |
 | `workload` | 2,800 slots of mixed hits and misses with both SALUs active and one bubble for a waiting command, measured over 2,048 cycles at full rate |
 
 ## Operation format
@@ -51,9 +53,20 @@ Every expected value comes from the model, which applies each table command whol
 | 0x05 | idle input repeats `m` slots from slot `n`, or carries bubbles when `m` is 0 |
 | 0x06 | one ring word, sent in the slot after the previous one; bit 0 of `st` ends the burst |
 | 0x07 | wait until `IN_FLIGHT` clears, then expect `LAST_STATUS` `st` and, with bit 4 of `st`, `RING_RESULT` `c` |
-| 0x08 | core reset cutting request `x` (`a`, `b`) at phase `n` in clk cycles, held `z` cycles, idle input then from slot `m` for `y` slots |
-| 0x09 | ring reset cutting request `x` (`a`, `b`) at phase `n` in ps, held `m` ring cycles, with `d` slots from slot `c` sent from the fall |
+| 0x08 | core reset cutting request `x` (`a`, `b`) at phase `n` in clk cycles, held `z` cycles, idle input then from slot `m` for `y` slots (see below) |
+| 0x09 | ring reset cutting request `x` (`a`, `b`) at phase `n` in ps, held `m` ring cycles, with `d` slots from slot `c` sent from the fall; `z` 1 or 2 asks for an odd or even number of launches since the last ring reset |
 | 0x0A | `n` idle cycles |
 | 0x0B | `ABORT` of the waiting command, with one bubble `m` `clk` edges after the edge that samples the `ABORT` word; then `COMMAND` and register `a` are read, and `a` must hold `c` if `ABORTED` is set or `n` if it is clear |
+| 0x0C | bit 0 of `st` set: no bubble may be sent from here; clear: end of that stretch |
+| 0x0D | one read of `a`, expecting `c`, if needed to make the number of launches since the last ring reset odd (bit 0 of `st` set) or even |
 | 0xA5 | header: `ALU_SLOTS` in `a`, operation count in `n`, slot count in `m` |
 | 0xFF | end |
+
+The core reset (0x08) takes more settings in fields that other uses leave at zero:
+
+| Bits | Setting |
+|---|---|
+| 36 | the bench sends one bubble for the waiting command, and `n` counts `clk` edges, signed, from the edge that samples it |
+| 35:24 | the reset is released this many ps after its fall instead of after `z` cycles |
+| 7:0 | the fall comes this many tens of ps after the edge, 0.2 ns when zero |
+| 167:136 | one more than the first slot of the second accepted output for the idle slots, zero for none |
