@@ -33,12 +33,12 @@ lint:
 xcheck:
 	tests/xcheck/run.sh
 
-# Sign-off's function checks on the sources: design, bench (and mutants in CI)
+# Sign-off's function checks on the sources: design, bench (and mutants and coverage in CI)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the globally placed database
 early: $(GLOBAL_PLACE_ODB)

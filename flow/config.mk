@@ -61,15 +61,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # to 1.125 GHz needs. It cost 0.2% of SLVT cells on the first full placement.
 export PLACE_SETUP_MARGIN = 40
 
-# Clock tree: the SDC is read again after the tree, with the port budgets taken
-# from the built tree, before timing repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-
 # Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Reports: M8 and M9 need a resistance for the final IR analysis
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# Clock tree, routing and finishing are set in backend.mk, so that a change there
+# reruns only the stages from the clock tree on.
+include $(FLOW_DIR)/backend.mk

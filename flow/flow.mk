@@ -18,6 +18,12 @@ FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_PLACE_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 PLACE_SDC = $(FLOW_RESULTS)/3_place.sdc
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+DETAIL_ROUTE_ODB = $(FLOW_RESULTS)/5_2_route.odb
+ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # After synthesis every Vt is open to repair, and the scan flops may be resized.
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
@@ -34,11 +40,16 @@ OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 CONSTRAINT_FILES = constraints/mau.sdc constraints/func.sdc constraints/shift.sdc flow/flow.sdc
 LAYOUT_SETTINGS = flow/config.mk flow/sources.mk
 
-.PHONY: synth floorplan place ci-place flow-images check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts grt route final gds handoff slots16-maps ci-place flow-images check-floorplan check-floorplan-bad flow-clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # Synthesis
 $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(wildcard design.json) flow/synth.mk flow/sources.mk
@@ -87,6 +98,45 @@ $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 $(PLACE_ODB): $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(ORFS_LAYOUT) do-3_place do-3_place.sdc
 
+# Clock tree, with the SRAM clock pins joined after it, then repair
+$(FLOW_RESULTS)/4_1_cts.odb: $(PLACE_ODB) flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/flow.sdc
+	$(ORFS_LAYOUT) do-4_1_cts
+
+$(CTS_ODB): $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS_LAYOUT) do-4_cts
+
+# Routing: global route with its repair, detailed route with antenna repair, fill cells
+$(GRT_ODB): $(CTS_ODB) flow/grt_prepare.tcl
+	$(ORFS_LAYOUT) do-5_1_grt
+
+$(DETAIL_ROUTE_ODB): $(GRT_ODB)
+	$(ORFS_LAYOUT) do-5_2_route
+
+$(ROUTE_ODB): $(DETAIL_ROUTE_ODB)
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report with extracted parasitics, GDS
+$(FINAL_ODB): $(ROUTE_ODB) flow/layer_rc.tcl
+	$(ORFS_LAYOUT) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS_LAYOUT) do-gds
+
+# Hand-off views for chip integration: GDS, abstract LEF, Liberty for each corner,
+# netlist, parasitics and constraints. Each Liberty view is written in a session that
+# loads its corner alone, because with both loaded the fast view gets slow delays.
+HANDOFF = build/handoff
+
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF)
+	$(ORFS_LAYOUT) CORNERS=slow do-generate_abstract
+	$(ORFS_LAYOUT) CORNERS=fast do-generate_abstract
+	cp $(FLOW_RESULTS)/mau_slow.lib $(FLOW_RESULTS)/mau_fast.lib $(FLOW_RESULTS)/mau.lef $(HANDOFF)/
+	cp $(FINAL_GDS) $(HANDOFF)/mau.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/mau.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/mau.spef
+	cp constraints/mau.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
 # CI: through global placement, then the flow's own checks on that database
 ci-place: FLOW_SKIP_REPORTS = 1
 ci-place: $(GLOBAL_PLACE_ODB)
@@ -106,6 +156,11 @@ flow-images: $(PLACE_ODB)
 	mkdir -p $(FLOW_IMAGES)
 	ODB=$(PLACE_ODB) IMAGES=$(FLOW_IMAGES) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/images.tcl
+
+# Placement at the plan's 16 ALU slots, for the density and congestion maps that
+# design review R9 asks for. The build uses 12 slots, so this runs in its own folder.
+slots16-maps:
+	$(MAKE) place flow-images FLOW_WORK=build/flow16 FLOW_THREADS=4 VERILOG_TOP_PARAMS="ALU_SLOTS 16"
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -34,3 +34,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis; scan_en and scan_mode are 0 in functional use"
+
+# clock-domain crossings of the ring handshake and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_core_reset.stage"]
+modes = ["func"]
+reason = "asserts at once and is released through the two-stage synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_sync_ring_reset.stage"]
+modes = ["func"]
+reason = "asserts at once and is released through the two-stage synchronizer of the ring_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_control.acknowledge_toggle", "u_control.core_down", "u_sync_ring_reset.reset_out"]
+reason = "request and acknowledge toggles and each side's reset state, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+to = ["u_control.access_write", "u_control.access_address", "u_control.access_data"]
+reason = "the ring holds the request while it is in flight, and the core copies it when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_status", "u_control.response_data"]
+to = ["u_ring.last_status", "u_ring.ring_result"]
+reason = "the core holds the response until the next request, and the ring copies it when the synchronized acknowledge toggle changes"

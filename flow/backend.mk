@@ -1,0 +1,26 @@
+# ORFS settings from the clock tree on, by stage of the flow
+
+# Clock tree
+# The SRAM and regfile clock pins are taken off the clock net before the tree is built
+# and joined to it afterwards, about 60 ps ahead of the registers (cts_prepare.tcl,
+# cts_repair.tcl). The tree is of BUFx12 alone, sized with M5's wire resistance.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export MACRO_CLOCK_ADVANCE = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+# The SDC is read again after the tree, with the port budgets taken from the built
+# tree, before timing repair. Setup repair keeps the 40 ps that the clock raise needs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_SETUP_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Layer adjustments and the setup margin of the repair at this stage are set in
+# grt_prepare.tcl, since the placer reads the adjustments from the floorplan too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
+export ROUTE_SETUP_MARGIN = 20
+
+# Reports: M8 and M9 need a resistance for the final IR analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
