@@ -9,8 +9,9 @@ SIGNOFF_THREADS = 6
 PYTHON = python3
 
 include flow/flow.mk
+include flow/targets.mk
 
-.PHONY: test cases cases-check lint xcheck bench ci-function early signoff clean
+.PHONY: test cases cases-check lint xcheck bench ci-function early signoff signoff-only clean
 
 # Generated bench cases
 cases:
@@ -43,6 +44,22 @@ ci-function:
 # Constraints and taps on the globally placed database
 early: $(GLOBAL_PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GLOBAL_PLACE_ODB) --out $(SIGNOFF_OUT)/early
+
+# Whole sign-off on the routed design, then the project's own checks: the four-state
+# reset check, the targets that sign-off does not measure and the scan shift simulation,
+# and each script's failure on its bad input. Every part runs even when one before it
+# failed, and make fails if any did. SIGNOFF OPEN (every miss listed in signoff/pending)
+# counts as a pass here, SIGNOFF FAIL does not.
+signoff: $(FINAL_GDS)
+	$(MAKE) signoff-only
+
+signoff-only:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mau || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) targets-bad || status=1; \
+	exit $$status
 
 # The flow's own make runs its steps in order, so the stages here run one after another.
 test: cases-check lint xcheck

@@ -57,7 +57,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The first floorplan put the ALU array in about 7,000 um2 at 55 to 60% after repair, while the west third sat near 11%, and the south row did not fit its 14 um channels.
      - medium
      - The west strip is about 40 um, both macro rows start there and end near x = 175 um, pinless macro edges abut, and the ALU array takes the east 50 um and the band under the instruction bank.
-     - Placement density and congestion maps, in the run record of the first placement. They were made at ``ALU_SLOTS`` = 12, the value that the first synthesis chose; no placement at 16 slots has been run, so the case as the review stated it is not covered.
+     - Placement density and congestion maps at ``ALU_SLOTS`` = 16 (``make slots16-maps``, run record "Placement at 16 ALU slots") and at 12 (run record of the first placement). At 16 slots the ALU region sits at 50 to 60% density with nothing far above it, but the estimated congestion exceeds 100% in the band between the macro rows. The 16-slot placement was not routed; the 12-slot build routes globally with no overflow.
    * - R10
      - Sign-off holds port registers within 5% of the period of the mean clock arrival, 46.3 ps at 1.08 GHz and 44.4 ps at 1.125 GHz. A base tree at 45 ps signs off and then fails at the raised clock with the tree frozen.
      - low

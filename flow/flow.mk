@@ -40,7 +40,7 @@ OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 CONSTRAINT_FILES = constraints/mau.sdc constraints/func.sdc constraints/shift.sdc flow/flow.sdc
 LAYOUT_SETTINGS = flow/config.mk flow/sources.mk
 
-.PHONY: synth floorplan place cts grt route final gds handoff slots16-maps ci-place flow-images check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts grt route final gds handoff slots16-maps ci-place flow-images final-images check-floorplan check-floorplan-bad flow-clean
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -155,6 +155,12 @@ check-floorplan-bad: $(GLOBAL_PLACE_ODB)
 flow-images: $(PLACE_ODB)
 	mkdir -p $(FLOW_IMAGES)
 	ODB=$(PLACE_ODB) IMAGES=$(FLOW_IMAGES) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/images.tcl
+
+# The same pictures of the routed database
+final-images: $(FINAL_ODB)
+	mkdir -p $(FLOW_IMAGES)/final
+	ODB=$(FINAL_ODB) IMAGES=$(FLOW_IMAGES)/final QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/images.tcl
 
 # Placement at the plan's 16 ALU slots, for the density and congestion maps that

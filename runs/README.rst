@@ -58,7 +58,7 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 8,542
      - `First placement <2026-12-20-first-placement.rst>`_
    * - placement with a 40 ps setup margin
-     - this record's commit
+     - a04e109
      - detailed placement
      - +41.64 (worst slack)
      - 0
@@ -67,3 +67,33 @@ Each run that decided something has a record beside this table. Slacks are at th
      - not run
      - 8,523
      - `First placement <2026-12-20-first-placement.rst>`_
+   * - clock-tree trials on the previous placement (gate split or not)
+     - 2a059a3 with trial settings
+     - clock tree and its repair
+     - +24.4 without the split, -27.8 with it
+     - 0 / -32
+     - +9.7 / +9.6
+     - not run
+     - not run
+     - not measured
+     - `Clock tree <2026-12-20-clock-tree.rst>`_
+   * - committed flow to global route, 12 slots, entry-write fix
+     - 2a059a3
+     - global route and its repair
+     - +20.3
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 9,293
+     - `Clock tree <2026-12-20-clock-tree.rst>`_
+   * - placement at 16 slots for review R9
+     - 2a059a3
+     - detailed placement
+     - +16.1
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - 10,303
+     - `Sixteen slots <2026-12-20-sixteen-slots.rst>`_

@@ -1,0 +1,70 @@
+# The specification's targets that sign-off does not measure, on one routed database.
+# The flow builds the databases, so these targets rebuild nothing.
+
+TARGETS_ODB ?= $(FINAL_ODB)
+FLOORPLAN ?= $(dir $(TARGETS_ODB))2_floorplan.odb
+TARGETS_CHAINS ?= $(dir $(TARGETS_ODB))scan_chains.txt
+TARGETS_PARASITICS ?= extract
+TARGETS_OUT = build/targets
+TARGETS_BAD = $(TARGETS_OUT)/bad
+TARGETS_ENV = FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: targets targets-bad
+
+targets targets-bad: FLOW_THREADS = 4
+
+# Run one script, keep its log and its TARGET lines, and note a failure without stopping
+# the others: $(call run_target,NAME,COMMAND)
+run_target = $(2) > $(TARGETS_OUT)/$(1).log 2>&1 || failed=1; \
+  grep -h '^ERROR' $(TARGETS_OUT)/$(1).log; \
+  grep '^TARGET' $(TARGETS_OUT)/$(1).log > $(TARGETS_OUT)/$(1).txt || { echo "ERROR $(1): no TARGET line in $(TARGETS_OUT)/$(1).log"; failed=1; }; \
+  cat $(TARGETS_OUT)/$(1).txt;
+
+targets:
+	mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	$(call run_target,cells,$(TARGETS_ENV) ODB=$(TARGETS_ODB) FLOORPLAN=$(FLOORPLAN) $(OPENROAD_BATCH) scripts/targets/cells.tcl) \
+	$(call run_target,clocks_slow,$(TARGETS_ENV) ODB=$(TARGETS_ODB) CORNER=slow PARASITICS=$(TARGETS_PARASITICS) \
+	  SPEF=$(TARGETS_OUT)/clocks_slow.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
+	$(call run_target,clocks_fast,$(TARGETS_ENV) ODB=$(TARGETS_ODB) CORNER=fast PARASITICS=$(TARGETS_PARASITICS) \
+	  SPEF=$(TARGETS_OUT)/clocks_fast.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
+	$(call run_target,scan,$(TARGETS_ENV) ODB=$(TARGETS_ODB) CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_OUT)/scan \
+	  THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh) \
+	if [ $$failed -ne 0 ]; then echo "targets: a target missed or a script failed"; fi; \
+	exit $$failed
+
+# Each script must fail on its bad input, with the failure that the input was made for.
+targets-bad:
+	mkdir -p $(TARGETS_BAD)
+
+# cells: all SLVT and twice the cells
+	$(TARGETS_ENV) ODB=$(TARGETS_ODB) BAD=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) tests/cases/targets/cells_bad.tcl \
+	  > $(TARGETS_BAD)/cells_make.log 2>&1
+	! $(TARGETS_ENV) ODB=$(TARGETS_BAD)/cells.odb FLOORPLAN=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) \
+	  scripts/targets/cells.tcl > $(TARGETS_BAD)/cells.log 2>&1
+	grep -E '^TARGET (utilization_start|slvt_share|placed_cells) .* MISS' $(TARGETS_BAD)/cells.log
+	test $$(grep -c -E '^TARGET (utilization_start|slvt_share|placed_cells) .* MISS' $(TARGETS_BAD)/cells.log) -eq 3
+
+# clocks: one port register delayed by a buffer chain. Its new nets have no routes,
+# so parasitics come from placement here.
+	$(TARGETS_ENV) ODB=$(TARGETS_ODB) BAD=$(TARGETS_BAD)/skew.odb $(OPENROAD_BATCH) tests/cases/targets/skew_bad.tcl \
+	  > $(TARGETS_BAD)/skew_make.log 2>&1
+	! $(TARGETS_ENV) ODB=$(TARGETS_BAD)/skew.odb CORNER=slow PARASITICS=placement $(OPENROAD_BATCH) \
+	  scripts/targets/clocks.tcl > $(TARGETS_BAD)/clocks.log 2>&1
+	grep '^TARGET port_register_skew_clk_slow .* MISS' $(TARGETS_BAD)/clocks.log
+
+# scan: two neighbours swapped in the chain list
+	tclsh tests/cases/targets/swap_scan_flops.tcl $(TARGETS_CHAINS) $(TARGETS_BAD)/swapped_chains.txt
+	! $(TARGETS_ENV) ODB=$(TARGETS_ODB) CHAINS=$(TARGETS_BAD)/swapped_chains.txt WORK=$(TARGETS_BAD)/scan_swapped \
+	  THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh > $(TARGETS_BAD)/scan_swapped.log 2>&1
+	grep -E '^chain 3 position 10[01] .* expected' $(TARGETS_BAD)/scan_swapped.log
+	grep '^TARGET scan_shift .* MISS' $(TARGETS_BAD)/scan_swapped.log
+
+# scan: one scan input left undriven in the netlist
+	$(TARGETS_ENV) ODB=$(TARGETS_ODB) CHAINS=$(TARGETS_CHAINS) BAD=$(TARGETS_BAD)/broken_scan.odb $(OPENROAD_BATCH) \
+	  tests/cases/targets/break_scan.tcl > $(TARGETS_BAD)/broken_scan_make.log 2>&1
+	! $(TARGETS_ENV) ODB=$(TARGETS_BAD)/broken_scan.odb CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_BAD)/scan_broken \
+	  THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh > $(TARGETS_BAD)/scan_broken.log 2>&1
+	grep '^chain 5: scan_out' $(TARGETS_BAD)/scan_broken.log
+	grep '^TARGET scan_shift .* MISS' $(TARGETS_BAD)/scan_broken.log
+	@echo "targets-bad: every script failed on its bad input"

@@ -1,0 +1,113 @@
+=====================================
+Clock tree and global route, 12 slots
+=====================================
+
+The committed flow at commit 2a059a3 (RTL da9a2b5, with the entry-write fix), run from synthesis to global route at 8 threads. The placement repeats the earlier one on the new netlist. The clock tree and the global route are new, and the trials that decided them were run on the previous placement at 4 threads.
+
+Placement
+=========
+
+The core is 224.3 x 172.8 um (die 226.4 x 175.0 um), sized by the floorplan script at 47.93% from the netlist. The setup repair after placement reached +33.6 ps of its 40 ps aim, and detailed placement left +7.6 ps. SLVT is 1.4% of the cells.
+
+Clock tree
+==========
+
+The first trial built the tree with the SRAM clock pins off the clock net and BUFx12 sized with M5's wire resistance, then hung each SRAM pin on the ungated tree through a buffer of its own. That alone took the tree builder's chain of delay buffers away (the exploratory run of the first placement had twelve of them between the root and the registers). The remaining problem is the clock gates::
+
+    Clock clk
+     420.67 source latency valid_s5$_SDFF_PP0_/CLK ^
+    -191.78 target latency u_execute.u_gate_s6.u_icg/CLK ^
+    --------------
+     256.69 setup skew
+
+Each stage's gate drives up to 944 registers over half the core, so the tree below the gate is about 230 ps deep and the gate's enable loses that much of the cycle. The second trial split every gate into copies of at most 48 registers, each placed at the centre of its part, so that the tree reached each copy about 75 ps before its registers. The enable paths did get that time back, but the tree as a whole got worse: the register arrivals spread from 378 to 495 ps, against 392 to 478 ps without the split, and the gates on the early side of that spread lost more than they gained. After repair the trial without the split ended at +24 ps and 4,201 hold buffers, the one with it at -28 ps and 2,878 hold buffers. The split was dropped. ``-balance_levels`` gave exactly the same tree as without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (previous placement)
+     - Setup before repair (ps)
+     - After repair (ps)
+     - Hold buffers
+   * - SRAM pins off the tree, no gate split
+     - -113 (TNS -3,905)
+     - +24.4
+     - 4,201
+   * - The same with gates split to 48 registers
+     - -180 (TNS -13,936)
+     - -27.8
+     - 2,878
+
+Early SRAM clocks
+-----------------
+
+The plan places the SRAM clock pins early in the tree, so that the SRAM inputs need less hold repair. On the committed placement the tree was built twice, once with the SRAM clocks aimed 60 ps ahead of the register mean (``MACRO_CLOCK_ADVANCE = 60``) and once at the mean (0). The buffer outputs of the ungated tree come in steps, so the pins landed 20 to 61 ps ahead in the first case and between 27 ps late and 25 ps early in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SRAM clocks at the mean
+     - SRAM clocks 20 to 61 ps early
+   * - Hold endpoints before repair
+     - 3,789
+     - 3,417
+   * - Hold buffers inserted
+     - 5,174
+     - 4,309
+   * - Setup after repair (ps)
+     - +17.1
+     - +17.1
+
+The early clocks save 865 hold buffers and cost no setup. Most of the remaining hold buffers sit on scan paths (the worst endpoints before repair are ``SI`` pins, -50 ps), where the chain links neighbouring flip-flops from different gated branches of the tree.
+
+Committed run
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree and its repair
+     - After global route and its repair
+   * - Worst setup slack, slow corner
+     - +17.1 ps
+     - +20.3 ps
+   * - Worst hold slack
+     - +6.0 ps
+     - +9.9 ps
+   * - Hold buffers
+     - 4,309
+     - 204 more
+   * - Standard cells (with taps)
+     - 76,567
+     - 81,440
+   * - Standard-cell area
+     - 8,884 um2
+     - 9,293 um2
+   * - Utilization of the core
+     - 50.1%
+     - 51.2%
+
+The report's skew figure stays near 260 ps, because it compares a register with the earliest clock gate. The worst setup path before repair at global route was the core's response data register (-107 ps), which the repair closed.
+
+Global route
+============
+
+The platform reserves 25% of every layer for the detailed router. The earlier trial overflowed M2, M4 and M6 by a few tracks in the band between the macro rows at 33% average use. With the reserve cut to 10% above M2 (``grt_prepare.tcl``), global routing finished with no overflow after twelve of its thirty extra iterations, in 7 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              770055        311040           40.39%             0 /  0 /  0
+    M3             1168836        408835           34.98%             0 /  0 /  0
+    M4              865256        265798           30.72%             0 /  0 /  0
+    M5              980926        210414           21.45%             0 /  0 /  0
+    M6              896116        234191           26.13%             0 /  0 /  0
+    M7              903166         54539            6.04%             0 /  0 /  0
+    Total          5584355       1484817           26.59%             0 /  0 /  0
+
+No antenna violation was found after global routing.
+
+What was not run
+================
+
+Sign-off's logic and gate-level checks (size, structure, crossings, equiv, rtl, gatesim) were run on the netlist after the tree, with a configuration outside the repository that points at that database, and all passed: 66,484 cells synthesized, the bench passing on the netlist from random starts, and the netlist proved equal to the synthesized one and to the RTL. Nothing here was timed by sign-off itself; the slacks are the flow's own, with estimated parasitics.

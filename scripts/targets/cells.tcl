@@ -1,0 +1,124 @@
+# Utilization, SLVT share and cell count of a database
+# Usage: ODB=final.odb FLOORPLAN=2_floorplan.odb openroad -exit scripts/targets/cells.tcl
+
+proc target {key measured limit status reason} {
+  puts "TARGET $key $measured $limit $status $reason"
+  if {$status eq "MISS"} {
+    set ::misses 1
+  }
+}
+
+proc fail {text} {
+  puts "ERROR cells: $text"
+  exit 1
+}
+
+proc square_microns {block width height} {
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {double($width) * $height / $dbu / $dbu}]
+}
+
+# Fill and taps carry no logic, and tie cells are left out of the Vt share only.
+proc physical_only {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+    || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+# Areas and counts of one block
+proc survey {block} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set slvt 0
+  set ties 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [square_microns $block [$master getWidth] [$master getHeight]]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[physical_only $master]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      incr ties
+    } elseif {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [square_microns $block [$core dx] [$core dy]]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [square_microns $block [$box dx] [$box dy]]}]
+  }
+  if {$cells == 0 || $macro_area == 0.0 || $core_area == 0.0 || $row_area == 0.0} {
+    fail "[$block getName]: $cells standard cells, $macro_area um2 of macros, $core_area um2 of core, $row_area um2 of rows"
+  }
+  return [dict create cell_area $cell_area macro_area $macro_area cells $cells slvt $slvt \
+    ties $ties unplaced $unplaced core_area $core_area row_area $row_area]
+}
+
+foreach name {ODB FLOORPLAN} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    fail "$name is not set or names no file"
+  }
+}
+set misses 0
+
+# Start figure from the floorplan. The flow sizes the core for standard cells and
+# macros together over the whole core, so the limit applies to that figure. The
+# cell density over the rows, which leave out the macros and their halos, is given
+# beside it.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(FLOORPLAN)
+set start [survey [[$start_db getChip] getBlock]]
+dict with start {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set density [expr {100.0 * $cell_area / $row_area}]
+}
+set status [expr {$utilization >= 47.5 && $utilization <= 48.5 ? "PASS" : "MISS"}]
+target utilization_start [format %.2f%% $utilization] 47.5-48.5% $status \
+  [format "(%.0f um2 cells + %.0f um2 macros) / %.0f um2 core, [file tail $::env(FLOORPLAN)]" \
+    [dict get $start cell_area] [dict get $start macro_area] [dict get $start core_area]]
+target density_start [format %.2f%% $density] - REPORT \
+  [format "%.0f um2 cells / %.0f um2 of rows (core less macros and halos)" \
+    [dict get $start cell_area] [dict get $start row_area]]
+
+# Final figures from the routed database
+read_db $::env(ODB)
+set final [survey [ord::get_db_block]]
+if {[dict get $final unplaced] > 0} {
+  fail "[dict get $final unplaced] standard cells of $::env(ODB) are not placed"
+}
+dict with final {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set density [expr {100.0 * $cell_area / $row_area}]
+  set share [expr {100.0 * $slvt / ($cells - $ties)}]
+}
+target utilization_final [format %.2f%% $utilization] - REPORT \
+  [format "(%.0f um2 cells + %.0f um2 macros) / %.0f um2 core, no fill or taps, [file tail $::env(ODB)]" \
+    [dict get $final cell_area] [dict get $final macro_area] [dict get $final core_area]]
+target density_final [format %.2f%% $density] - REPORT \
+  [format "%.0f um2 cells / %.0f um2 of rows" [dict get $final cell_area] [dict get $final row_area]]
+
+# SLVT share, over standard cells without fill, taps and ties
+set status [expr {$share <= 28.0 ? "PASS" : "MISS"}]
+target slvt_share [format %.2f%% $share] <=28% $status \
+  [format "%d of %d cells end in _SL (fill, taps and %d ties left out)" \
+    [dict get $final slvt] [expr {[dict get $final cells] - [dict get $final ties]}] [dict get $final ties]]
+
+# About 50,000 placed cells are planned, and we allow 10% over that.
+set cells [dict get $final cells]
+set status [expr {$cells <= 55000 ? "PASS" : "MISS"}]
+target placed_cells $cells <=55000 $status "standard cells without fill and taps, ties counted"
+
+exit $misses
