@@ -109,8 +109,12 @@ $(CTS_ODB): $(FLOW_RESULTS)/4_1_cts.odb
 $(GRT_ODB): $(CTS_ODB) flow/grt_prepare.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
+# Detailed routing is most of the run and nothing else runs beside it, so it takes
+# 14 threads, a fixed count so that the result repeats.
+DETAIL_ROUTE_THREADS = 14
+
 $(DETAIL_ROUTE_ODB): $(GRT_ODB)
-	$(ORFS_LAYOUT) do-5_2_route
+	$(ORFS_LAYOUT) NUM_CORES=$(DETAIL_ROUTE_THREADS) do-5_2_route
 
 $(ROUTE_ODB): $(DETAIL_ROUTE_ODB)
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,10 +1,13 @@
 # Global route: layer capacity and the repair margin of this stage
 
-# The platform reserves 25% of every layer. The placed design overflowed M2, M4 and M6
-# by a few tracks in the band between the macro rows, while the average use was 33%,
-# so the reserve is cut above M2, where the router's pin access needs no room.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-M7 0.10
+# The platform reserves 25% of every layer. With that, the placed design overflowed
+# M2, M4 and M6 in the band between the macro rows, while M5 to M7 stayed below a
+# quarter used. With 10% above M2 it routed globally, but the detailed router then
+# left 53,000 violations after its first pass, four fifths of them on M2 and M3, where
+# the cell pins are. So M2 and M3 keep more room for pin access and the wires go up.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # Setup repair at this stage keeps a margin for the clock raise, smaller than at the
 # tree because the routed parasitics still move the slack by some picoseconds.

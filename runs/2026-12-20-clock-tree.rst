@@ -107,6 +107,19 @@ The platform reserves 25% of every layer for the detailed router. The earlier tr
 
 No antenna violation was found after global routing.
 
+Detailed route, stopped
+=======================
+
+Detailed routing of that global route at 8 threads took 49 minutes for its first pass and left 53,028 violations, most of them on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   3906      0   1175      0    462      0     49      0     12      0      1
+    Metal Spacing       64   1477      0   3707      0    753      0     88      0     23      0      2
+    Short                0   5818    276   1571     39   1156     38    275      6     96      1      3
+    eolKeepOut           0  17343      0   3687      0   2344      0    276      0     69      0      3
+
+The second pass had done a fifth of the die after 11 minutes, so at that pace routing would not have finished within the working day. It was stopped. M2 and M3 hold the cell pins, and the global route had filled them to 40% and 35% while M5 to M7 stayed at 6 to 26%. The global route was therefore run again with more room kept on M2 (45%) and M3 (30%), and 10% above, so that wires move up and the detailed router has room for pin access. Detailed routing now takes 14 threads, since nothing else runs beside it.
+
 What was not run
 ================
 
