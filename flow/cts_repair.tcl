@@ -168,6 +168,9 @@ foreach iterm $macro_pins {
     [pin_name $iterm] [arrival $iterm] [expr {$register_mean - [arrival $iterm]}]]
 }
 
+# Scan chains regrouped by leaf clock net
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Constraints again, with budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/flow.sdc

@@ -59,7 +59,30 @@ The plan places the SRAM clock pins early in the tree, so that the SRAM inputs n
      - +17.1
      - +17.1
 
-The early clocks save 865 hold buffers and cost no setup. Most of the remaining hold buffers sit on scan paths (the worst endpoints before repair are ``SI`` pins, -50 ps), where the chain links neighbouring flip-flops from different gated branches of the tree.
+The early clocks save 865 hold buffers and cost no setup. Most of the remaining hold buffers sat on scan paths (the worst endpoints before repair were ``SI`` pins, -50 ps), where the chain links neighbouring flip-flops from different branches of the tree, up to 110 ps apart.
+
+Scan chains regrouped after the tree
+------------------------------------
+
+``scan_restitch.tcl`` keeps each chain's flip-flops and their order along the strip, but lets the flip-flops of one leaf clock net follow each other, so that a chain crosses between branches only once for each leaf net (about 50 times in a chain of 417, against almost every link before). On the same placement, in a trial at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chains by location only
+     - Regrouped by leaf net
+   * - Hold endpoints before repair
+     - 3,417
+     - 1,803
+   * - Hold buffers inserted
+     - 4,309
+     - 2,907
+   * - Setup after repair (ps)
+     - +17.1
+     - +20.9
+
+It moved 3,958 ``SI`` connections. The regrouping is committed after the run below was started, so that run still has the chains by location.
 
 Committed run
 -------------
