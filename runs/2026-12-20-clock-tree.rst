@@ -82,7 +82,7 @@ Scan chains regrouped after the tree
      - +17.1
      - +20.9
 
-It moved 3,958 ``SI`` connections. The regrouping is committed after the run below was started, so that run still has the chains by location.
+It moved 3,958 ``SI`` connections, and the project's scan shift simulation passes on the trial's netlist with the rewritten chain list (16 of 16 chains, 6,469 flip-flops). The regrouping is committed after the run below was started, so that run still has the chains by location.
 
 Committed run
 -------------
@@ -102,12 +102,15 @@ Committed run
    * - Hold buffers
      - 4,309
      - 204 more
-   * - Standard cells (with taps)
+   * - Standard cells (with taps, flow's count)
      - 76,567
      - 81,440
-   * - Standard-cell area
+   * - Standard-cell area (with taps, flow's figure)
      - 8,884 um2
      - 9,293 um2
+   * - Standard cells and area without taps (own ``cells.tcl``)
+     - not measured
+     - 75,706 and 9,126 um2
    * - Utilization of the core
      - 50.1%
      - 51.2%
@@ -142,6 +145,30 @@ Detailed routing of that global route at 8 threads took 49 minutes for its first
     eolKeepOut           0  17343      0   3687      0   2344      0    276      0     69      0      3
 
 The second pass had done a fifth of the die after 11 minutes, so at that pace routing would not have finished within the working day. It was stopped. M2 and M3 hold the cell pins, and the global route had filled them to 40% and 35% while M5 to M7 stayed at 6 to 26%. The global route was therefore run again with more room kept on M2 (45%) and M3 (30%), and 10% above, so that wires move up and the detailed router has room for pin access. Detailed routing now takes 14 threads, since nothing else runs beside it.
+
+Global route with room on M2 and M3
+====================================
+
+The run of commit b251f01 repeats the global route from the same tree. It again ends with no overflow, with the wires moved up::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              554892        239100           43.09%             0 /  0 /  0
+    M3              920677        357932           38.88%             0 /  0 /  0
+    M4              865256        302893           35.01%             0 /  0 /  0
+    M5              980926        263319           26.84%             0 /  0 /  0
+    M6              896116        265272           29.60%             0 /  0 /  0
+    M7              903166         96926           10.73%             0 /  0 /  0
+    Total          5121033       1525442           29.79%             0 /  0 /  0
+
+Timing came out worse than in the first global route. After the stage's own repair the worst setup slack is -34.6 ps (TNS -90 ps), hold +9.9 ps with 483 more hold buffers, and 76,150 cells (9,187 um2, own ``cells.tcl``). The spread of register clock arrivals at the slow corner rose from 111 ps to 168 ps (own ``clocks.tcl``, parasitics from global routes), and the worst path is an operand select in the ALU array, from an instruction bit through a select decode that drives 35 fF at 386 ps of slew::
+
+    Startpoint: u_action.instruction_s5[82]$_DFF_P_
+    Endpoint: u_execute.gen_slot[5].gen_alu.operand_a_s6[6]$_DFF_P_
+      _084661_/Y (AO21x1_ASAP7_75t_SL)   5 loads  34.69 fF  385.68 ps slew  145.78 ps
+      _102540_/Y (NOR2x2_ASAP7_75t_L)   10 loads  18.63 fF  196.00 ps slew  126.04 ps
+                                 -34.60   slack (VIOLATED)
+
+Port-register skew stays within the 44 ps target (28.4 ps slow, 16.8 ps fast). Detailed routing of this global route was started at 14 threads.
 
 What was not run
 ================

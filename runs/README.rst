@@ -85,7 +85,7 @@ Each run that decided something has a record beside this table. Slacks are at th
      - +9.9
      - 0
      - not run
-     - 9,293
+     - 9,126
      - `Clock tree <2026-12-20-clock-tree.rst>`_
    * - placement at 16 slots for review R9
      - 2a059a3
@@ -97,3 +97,13 @@ Each run that decided something has a record beside this table. Slacks are at th
      - not run
      - 10,303
      - `Sixteen slots <2026-12-20-sixteen-slots.rst>`_
+   * - global route with room on M2 and M3
+     - b251f01
+     - global route and its repair
+     - -34.6
+     - -90
+     - +9.9
+     - 0
+     - not run
+     - 9,187
+     - `Clock tree <2026-12-20-clock-tree.rst>`_
