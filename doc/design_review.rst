@@ -62,7 +62,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Sign-off holds port registers within 5% of the period of the mean clock arrival, 46.3 ps at 1.08 GHz and 44.4 ps at 1.125 GHz. A base tree at 45 ps signs off and then fails at the raised clock with the tree frozen.
      - low
      - The base tree is built to 44 ps at the port registers.
-     - The project's skew script on the routed base database, and sign-off of the ECO revision. Status: not yet run (no clock tree so far).
+     - The project's skew script (``scripts/targets/clocks.tcl``, in ``make signoff``) on the routed base database, and sign-off of the ECO revision. On the database after global route it gives 28.4 ps at the slow corner and 16.8 ps at the fast one. The routed database and the ECO revision have not been built yet.
 
 Second review
 =============
