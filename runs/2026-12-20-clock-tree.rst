@@ -168,7 +168,27 @@ Timing came out worse than in the first global route. After the stage's own repa
       _102540_/Y (NOR2x2_ASAP7_75t_L)   10 loads  18.63 fF  196.00 ps slew  126.04 ps
                                  -34.60   slack (VIOLATED)
 
-Port-register skew stays within the 44 ps target (28.4 ps slow, 16.8 ps fast). Detailed routing of this global route was started at 14 threads.
+Port-register skew stays within the 44 ps target (28.4 ps slow, 16.8 ps fast).
+
+Detailed routing of this global route at 14 threads converged much better than the first, but not within the working day:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - First global route, 8 threads
+     - Second global route, 14 threads
+   * - 0
+     - 53,028 violations, 49 min
+     - 37,035 violations, 24 min
+   * - 1
+     - stopped at a fifth after 11 min
+     - 10,437 violations, 33 min
+   * - 2
+     -
+     - about 9,800 at seven tenths after 15 min, then stopped
+
+It was stopped so that the tree and global route of the committed flow, with the scan chains regrouped, could be rebuilt before the end of the day. With about 10,000 violations after two passes, and most of them on M2 (eolKeepOut and end-of-line spacing), a complete route is expected to take some two hours.
 
 What was not run
 ================

@@ -79,12 +79,12 @@ Each run that decided something has a record beside this table. Slacks are at th
      - `Clock tree <2026-12-20-clock-tree.rst>`_
    * - committed flow to global route, 12 slots, entry-write fix
      - 2a059a3
-     - global route and its repair
-     - +20.3
+     - detailed route, stopped in its second pass
+     - +20.3 at global route
      - 0
      - +9.9
      - 0
-     - not run
+     - 53,028 router violations after one pass
      - 9,126
      - `Clock tree <2026-12-20-clock-tree.rst>`_
    * - placement at 16 slots for review R9
@@ -99,11 +99,11 @@ Each run that decided something has a record beside this table. Slacks are at th
      - `Sixteen slots <2026-12-20-sixteen-slots.rst>`_
    * - global route with room on M2 and M3
      - b251f01
-     - global route and its repair
-     - -34.6
+     - detailed route, stopped in its third pass
+     - -34.6 at global route
      - -90
      - +9.9
      - 0
-     - not run
+     - 10,437 router violations after two passes
      - 9,187
      - `Clock tree <2026-12-20-clock-tree.rst>`_
