@@ -8,44 +8,42 @@
 
 set block [ord::get_db_block]
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-set chain_lines {}
-set source [open $chain_file]
-foreach line [split [read $source] "\n"] {
-  if {$line ne "" && ![string match "#*" $line]} {
-    lappend chain_lines $line
+
+# The chains are read from the netlist, from each scan_in port through the SI and QN
+# pins to scan_out, so that a rerun of this stage starts from the placed chains and
+# not from the list that the last run rewrote.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
   }
-}
-close $source
-if {[llength $chain_lines] != 16} {
-  utl::error FLW 950 "scan_restitch.tcl: $chain_file lists [llength $chain_lines] chains, expected 16"
+  return $found
 }
 
-# The pin through which the old last flop reaches scan_out, past any buffers: a
-# buffer's input, or the port itself where the flop drives it directly
-proc scan_out_entry {bterm last} {
-  set net [$bterm getNet]
-  set entry $bterm
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
+proc traced_chain {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {[llength $flops] < 1000} {
+    set next [scan_loads $net]
+    if {[llength $next] == 0} {
       break
     }
-    set inst [$driver getInst]
-    if {$inst eq $last} {
-      return $entry
+    if {[llength $next] != 1} {
+      utl::error FLW 955 "scan_restitch.tcl: chain $chain forks after [llength $flops] flops"
     }
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      break
-    }
-    set entry [$inst findITerm A]
-    set net [$entry getNet]
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
   }
-  utl::error FLW 953 "scan_restitch.tcl: [$bterm getName] is not driven from [$last getName] through buffers"
+  return $flops
 }
 
 # Buffers left driving nothing, such as those that fed a moved SI pin, are removed
@@ -82,22 +80,12 @@ proc remove_unloaded_buffers {block} {
 set report [open $chain_file w]
 puts $report "# scan chains written by flow/scan_restitch.tcl after the clock tree: chain, clock, length, flops from scan_in to scan_out"
 set moved 0
-foreach line $chain_lines {
-  # Instance names hold backslashes, so the line is split on spaces, not read as a list
-  set fields [split $line " "]
-  set chain [lindex $fields 0]
-  set clock [lindex $fields 1]
-  set length [lindex $fields 2]
-  set flops {}
-  foreach name [lrange $fields 3 end] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 951 "scan_restitch.tcl: chain $chain names $name, which is not in the design"
-    }
-    lappend flops $inst
-  }
-  if {[llength $flops] != $length} {
-    utl::error FLW 952 "scan_restitch.tcl: chain $chain lists [llength $flops] flops, not $length"
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [traced_chain $block $chain]
+  set length [llength $flops]
+  set clock [expr {$chain < 15 ? "clk" : "ring_clk"}]
+  if {$length == 0 || $length > 520} {
+    utl::error FLW 952 "scan_restitch.tcl: chain $chain traces to $length flops"
   }
 
   # Each leaf net's flops go out together, where the first of them stood
@@ -110,15 +98,21 @@ foreach line $chain_lines {
     }
     dict lappend groups $leaf $inst
   }
+  # The first and last flops stay at the ends, so the scan ports keep their wiring.
+  # The last flop's QN can drive functional loads through the same buffers as
+  # scan_out, so that path is not touched, and the last flop comes out of its group.
+  set last [lindex $flops end]
+  set last_leaf [[[$last findITerm CLK] getNet] getName]
+  dict set groups $last_leaf [lsearch -all -inline -exact -not [dict get $groups $last_leaf] $last]
   set regrouped {}
   foreach leaf $order {
     lappend regrouped {*}[dict get $groups $leaf]
   }
-
-  # The chain's ends stay where they were: the scan_in side feeds the first flop, and
-  # the buffers in front of scan_out move to the new last flop's QN.
+  lappend regrouped $last
+  if {[lindex $regrouped 0] ne [lindex $flops 0] || [llength $regrouped] != $length} {
+    utl::error FLW 954 "scan_restitch.tcl: chain $chain would change its first flop or its length"
+  }
   set previous [[[lindex $flops 0] findITerm SI] getNet]
-  set out_load [scan_out_entry [$block findBTerm "scan_out\[$chain\]"] [lindex $flops end]]
 
   set names {}
   foreach inst $regrouped {
@@ -130,10 +124,6 @@ foreach line $chain_lines {
     }
     set previous [[$inst findITerm QN] getNet]
     lappend names [$inst getName]
-  }
-  if {[$out_load getNet] ne $previous} {
-    $out_load disconnect
-    $out_load connect $previous
   }
   puts $report "$chain $clock $length [join $names { }]"
   puts [format "Scan chain %2d on %-8s %4d flops in %3d leaf groups" $chain $clock $length [llength $order]]

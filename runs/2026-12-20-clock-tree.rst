@@ -64,7 +64,7 @@ The early clocks save 865 hold buffers and cost no setup. Most of the remaining 
 Scan chains regrouped after the tree
 ------------------------------------
 
-``scan_restitch.tcl`` keeps each chain's flip-flops and their order along the strip, but lets the flip-flops of one leaf clock net follow each other, so that a chain crosses between branches only once for each leaf net (about 50 times in a chain of 417, against almost every link before). On the same placement, in a trial at 4 threads:
+``scan_restitch.tcl`` keeps each chain's flip-flops and their order along the strip, but lets the flip-flops of one leaf clock net follow each other, so that a chain crosses between branches only once for each leaf net (about 50 times in a chain of 417, against almost every link before). On the same placement, with the committed script at 8 threads:
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +74,24 @@ Scan chains regrouped after the tree
      - Regrouped by leaf net
    * - Hold endpoints before repair
      - 3,417
-     - 1,803
+     - 1,800
    * - Hold buffers inserted
      - 4,309
-     - 2,907
+     - 2,904
    * - Setup after repair (ps)
      - +17.1
-     - +20.9
+     - +17.1
 
-It moved 3,958 ``SI`` connections, and the project's scan shift simulation passes on the trial's netlist with the rewritten chain list (16 of 16 chains, 6,469 flip-flops). The regrouping is committed after the run below was started, so that run still has the chains by location.
+It moved 3,956 ``SI`` connections.
 
+A first version, tried at 4 threads, gave 1,803 endpoints, 2,907 buffers and +20.9 ps, and its chains shifted correctly in the project's scan shift simulation. It was wrong all the same, and sign-off found it. It also moved the buffers in front of each ``scan_out`` to the chain's new last flip-flop, and where such a buffer fed functional logic as well, the function broke. On the committed flow's tree, sign-off's ``equiv`` check found 715 registers whose next state differed from the synthesized netlist (every register written through the core's register access, ``u_control.default_action`` and the staging registers among them), and ``gatesim`` failed every bench run at the first register write::
+
+    FAIL  equiv        5 of 6 items passed, 154 s
+            fail registers: 715 of 6481 registers' next states differ from the synthesised netlist
+    FAIL  gatesim      9 of 18 items passed, 229 s
+            BENCH FAIL match at 716.300 ns: write 10500243 to 011e ended ERROR, expected OK
+
+The scan shift simulation cannot see this, since it only shifts. The script now keeps each chain's first and last flip-flops at the ends, so the scan ports' wiring is never touched, and it reads the chains from the netlist by tracing from ``scan_in`` through the ``SI`` and ``QN`` pins, so that a rerun starts from the placed chains and not from the list that the previous run rewrote. With it, sign-off's structure, crossings, equiv and gatesim checks pass on the netlist after the tree, and the scan shift simulation passes on it (16 of 16 chains, 6,469 flip-flops). The global route of this tree has not been run. 
 Committed run
 -------------
 

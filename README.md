@@ -32,7 +32,7 @@ The RTL is ready to freeze: every bench run passes, including the directed tests
 
 Closed: the specification and interface, the design review table (R1 to R14, each with its test or run; R9 now with the 16-slot maps), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow through global route with early SRAM clocks, the crossings listed for sign-off, and the project's own target scripts and scan shift simulation, each seen to fail on a bad input.
 
-Open: detailed routing (the first attempt was stopped after a pass that left 53,028 violations; the global route now keeps more room on M2 and M3), GDS, the whole sign-off run in both modes and its pending list, the hand-off views, the ECO revision at 1.125 GHz, and review row R10 on the routed database. The scan chains regrouped by leaf clock net are committed but not yet in a routed run. The placed cell count misses the planned 50,000 and stands in `signoff/pending`. One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
+Open: detailed routing (the first attempt was stopped after a pass that left 53,028 violations; the global route now keeps more room on M2 and M3), GDS, the whole sign-off run in both modes and its pending list, the hand-off views, the ECO revision at 1.125 GHz, and review row R10 on the routed database. The scan chains regrouped by leaf clock net are committed and checked after the tree (equiv, gatesim and the scan shift simulation pass; hold buffers 2,904 against 4,309), but not yet routed. The placed cell count misses the planned 50,000 and stands in `signoff/pending`. One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
 
 ## Using it
 
