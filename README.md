@@ -24,15 +24,15 @@ Figures are from the run to global route of commit b251f01 (RTL da9a2b5), record
 | Vt mix | SLVT at most 28% | 1.5% after placement, 2.7% after global route | own `cells.tcl` |
 | Layers | signals M1 to M7, power M8 and M9 | `MAX_ROUTING_LAYER` M7, grid to M9; global route with no overflow | floorplan check in CI, run record |
 | Static IR drop | 2.5% per rail | not run (needs a routed database) | |
-| Sign-off | `SIGNOFF PASS` | lock, design, bench, coverage (100% lines and branches) and mutants (100% and 95%) pass; `--early` passes; size, structure, crossings, equiv, rtl and gatesim pass on the netlist after the clock tree; the rest not run | CI, run "Clock tree and global route" |
+| Sign-off | `SIGNOFF PASS` | lock, design, bench, coverage (100% lines and branches) and mutants (100% and 95%) pass; `--early` passes; size, structure, crossings, equiv, rtl and gatesim pass on the netlist after the clock tree, and structure, crossings, equiv and gatesim again after the chain regrouping; the rest not run | CI, run "Clock tree and global route" |
 
-The RTL is ready to freeze: every bench run passes, including the directed tests of the second review (R11 to R14), coverage is 100% of lines and branches, the netlist after the clock tree is proved equal to the RTL and passes the bench from random starts, and no run so far has called for an RTL change. Its one known miss is size: 69,561 placed cells at the smallest allowed slot count against the planned 50,000.
+The RTL is ready to freeze: every bench run passes, including the directed tests of the second review (R11 to R14), coverage is 100% of lines and branches, the netlist after the clock tree is proved equal to the RTL and passes the bench from random starts, and no run since the entry-write fix of review row R13 has called for an RTL change. Its one known miss is size: 69,561 placed cells at the smallest allowed slot count against the planned 50,000.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table (R1 to R14, each with its test or run; R9 now with the 16-slot maps), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow through global route with early SRAM clocks, the crossings listed for sign-off, and the project's own target scripts and scan shift simulation, each seen to fail on a bad input.
 
-Open: detailed routing (the first attempt was stopped after a pass that left 53,028 violations; the global route now keeps more room on M2 and M3), GDS, the whole sign-off run in both modes and its pending list, the hand-off views, the ECO revision at 1.125 GHz, and review row R10 on the routed database. The scan chains regrouped by leaf clock net are committed and checked after the tree (equiv, gatesim and the scan shift simulation pass; hold buffers 2,904 against 4,309), but not yet routed. The placed cell count misses the planned 50,000 and stands in `signoff/pending`. One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
+Open: detailed routing (the first attempt was stopped after a pass that left 53,028 violations; with more room kept on M2 and M3 the second reached 10,437 after two passes and was stopped while converging), GDS, the whole sign-off run in both modes and its pending list, the hand-off views, the ECO revision at 1.125 GHz, and review row R10 on the routed database. The scan chains regrouped by leaf clock net are committed and checked after the tree (equiv, gatesim and the scan shift simulation pass; hold buffers 2,904 against 4,309), but not yet routed. The placed cell count misses the planned 50,000 and stands in `signoff/pending`. One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
 
 ## Using it
 
