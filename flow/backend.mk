@@ -9,6 +9,17 @@ export MACRO_CLOCK_ADVANCE = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
+# The tree builder clusters no clock net under 200 sinks, so the small trees leave far
+# registers on long leaf wires. Each register clock pin over CLOCK_LEAF_SLEW (slow
+# corner, placement estimate; the routed base at 4140193 read 104.6 ps at TT on a pin
+# that the estimate put at 58.5 ps) gets a buffer beside it, shared with its leaf's registers within CLOCK_LEAF_REACH um,
+# and fed from the leaf net or one of the CLOCK_LEAF_LEVELS - 1 tree nets above it,
+# whichever keeps the registers' arrival (clock_leaves.tcl).
+export CLOCK_LEAF_SLEW = 45
+export CLOCK_LEAF_REACH = 15
+export CLOCK_LEAF_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_LEVELS = 4
+
 # The SDC is read again after the tree, with the port budgets taken from the built
 # tree, before timing repair. Setup repair keeps the 40 ps that the clock raise needs.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -172,6 +172,9 @@ foreach iterm $macro_pins {
     [pin_name $iterm] [arrival $iterm] [expr {$register_mean - [arrival $iterm]}]]
 }
 
+# Far registers of the small trees get a leaf buffer of their own (clock slew)
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
 # Scan chains in tree order, with their ends near the register mean
 source $::env(FLOW_DIR)/scan_restitch.tcl
 

@@ -99,7 +99,7 @@ $(PLACE_ODB): $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(ORFS_LAYOUT) do-3_place do-3_place.sdc
 
 # Clock tree, with the SRAM clock pins joined after it, then repair
-$(FLOW_RESULTS)/4_1_cts.odb: $(PLACE_ODB) flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/hold_cells.tcl flow/scan_restitch.tcl flow/flow.sdc
+$(FLOW_RESULTS)/4_1_cts.odb: $(PLACE_ODB) flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/hold_cells.tcl flow/scan_restitch.tcl flow/flow.sdc
 	$(ORFS_LAYOUT) do-4_1_cts
 
 $(CTS_ODB): $(FLOW_RESULTS)/4_1_cts.odb
