@@ -78,8 +78,9 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 	@test -d $(HANDOFF)/$* || { echo "handoff-check-$*: $(HANDOFF)/$* does not exist. Run make handoff-$* first."; exit 1; }
 	$(call handoff_readback,$(HANDOFF)/$*,$*,handoff_readback)
 
-# The read-back must fail on an abstract cut off halfway and on a GDS without its top
-# cell, each beside the base revision's other views, with that failure alone.
+# The read-back must fail on an abstract cut off halfway, on one whose clock pin is
+# USE SIGNAL, and on a GDS without its top cell, each beside the base revision's other
+# views, with that failure alone.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 handoff-check-bad:
@@ -90,6 +91,10 @@ handoff-check-bad:
 	  > $(HANDOFF_BAD)/truncated_lef.log 2>&1
 	grep '^FAIL: mau.lef was not read' $(HANDOFF_BAD)/truncated_lef.log
 	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/truncated_lef.log) -eq 1
+	! $(call handoff_readback,$(HANDOFF_BAD)/clock_as_signal,base,handoff_readback_clock_as_signal) \
+	  > $(HANDOFF_BAD)/clock_as_signal.log 2>&1
+	grep '^FAIL: mau.lef gives the clock pin clk USE SIGNAL' $(HANDOFF_BAD)/clock_as_signal.log
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/clock_as_signal.log) -eq 1
 	! $(call handoff_readback,$(HANDOFF_BAD)/no_top_cell,base,handoff_readback_no_top_cell) \
 	  > $(HANDOFF_BAD)/no_top_cell.log 2>&1
 	grep '^FAIL: the GDS has no cell mau' $(HANDOFF_BAD)/no_top_cell.log

@@ -31,6 +31,42 @@ write_timing_model -scene $view_corner -library_name [file rootname [file tail $
 
 # Abstract
 # It does not depend on the corner, so only the session that names a file writes it.
+# write_abstract_lef gives every pin USE SIGNAL. The clock ports are marked USE CLOCK,
+# so that the chip's tree builder and router treat them as clocks.
 if {[env_var_exists_and_non_empty HANDOFF_LEF]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {[llength [get_ports -quiet $name]]} {
+        lappend clock_ports $name
+      }
+    }
+  }
+  set clock_ports [lsort -unique $clock_ports]
+  set lef [open $::env(HANDOFF_LEF)]
+  set lines [split [read $lef] "\n"]
+  close $lef
+  set pin ""
+  set marked {}
+  set out {}
+  foreach text $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $text -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $text -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin in $clock_ports && [regexp {^(\s*)USE\s+SIGNAL\s*;} $text -> indent]} {
+      set text "${indent}USE CLOCK ;"
+      lappend marked $pin
+    }
+    lappend out $text
+  }
+  if {[lsort $marked] ne $clock_ports} {
+    error "handoff.tcl: marked USE CLOCK on {$marked}, the clock ports are {$clock_ports}"
+  }
+  set lef [open $::env(HANDOFF_LEF) w]
+  puts -nonewline $lef [join $out "\n"]
+  close $lef
+  puts "Clock ports marked USE CLOCK in the abstract: $clock_ports"
 }

@@ -127,6 +127,7 @@ switch $part {
           continue
         }
         set name [get_property $pin name]
+        lappend clock_pins $name
         set tree_arcs 0
         foreach arc_set $arc_sets {
           if {[[$arc_set to] name] eq $name && [string match "* clock tree path" [$arc_set role]]} {
@@ -153,6 +154,17 @@ switch $part {
         fail "mau_$corner.lib and mau.lef differ in pins: [llength $only_lib] only in the Liberty\
           ([lrange $only_lib 0 4]), [llength $only_lef] only in the LEF ([lrange $only_lef 0 4])"
       }
+    }
+
+    # The abstract marks the Liberty views' clock pins USE CLOCK
+    if {[info exists clock_pins] && [info exists master] && $master ne "NULL"} {
+      foreach name [lsort -unique $clock_pins] {
+        set mterm [$master findMTerm $name]
+        if {$mterm ne "NULL" && [$mterm getSigType] ne "CLOCK"} {
+          fail "mau.lef gives the clock pin $name USE [$mterm getSigType], not USE CLOCK"
+        }
+      }
+      line "Clock pins in the Liberty views: [lsort -unique $clock_pins]"
     }
 
     # The fast view must have its own, shorter insertion. Written with both corners

@@ -27,6 +27,26 @@ def main():
     with open(os.path.join(folder, "mau.lef"), "w") as lef:
         lef.writelines(lines[: len(lines) // 2])
 
+    # Abstract whose clock pin is an ordinary signal, as write_abstract_lef leaves it
+    folder = os.path.join(bad, "clock_as_signal")
+    copy_folder(good, folder)
+    os.remove(os.path.join(folder, "mau.lef"))
+    with open(os.path.join(good, "mau.lef")) as lef:
+        lines = lef.readlines()
+    pin = None
+    changed = 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin == "clk" and words[:2] == ["USE", "CLOCK"]:
+            lines[number] = line.replace("USE CLOCK", "USE SIGNAL")
+            changed += 1
+    if changed != 1:
+        sys.exit(f"break_views.py: found {changed} USE CLOCK lines in the pin clk of mau.lef, not one")
+    with open(os.path.join(folder, "mau.lef"), "w") as lef:
+        lef.writelines(lines)
+
     # GDS whose top cell was dropped, which leaves only the kit's cells
     folder = os.path.join(bad, "no_top_cell")
     copy_folder(good, folder)
