@@ -102,7 +102,7 @@ A second reading of the plan against the requirements found four more cases. Eac
 Closure review
 ==============
 
-The first routed run missed setup, slew, clock slew, port skew and IR drop at sign-off. Reading its reports and pictures against the flow gave five more faults, this time in the flow rather than the plan (R15 to R19). The closure runs that followed gave three more (R20 to R22).
+The first routed run missed setup, slew, clock slew, port skew and IR drop at sign-off. Reading its reports and pictures against the flow gave five more faults, this time in the flow rather than the plan (R15 to R19). The closure runs that followed gave four more (R20 to R23).
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +141,8 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
    * - R20
      - The register part of ``clk`` (50 flip-flops without a clock gate, spread over the core) and the configuration gate's tree (147) missed the 60 ps clock slew limit at TT on long leaves, up to 110.3 ps at ``valid_s0``. The tree builder clusters sinks only from 200 sinks up, a constant that no option moves, and hangs smaller nets on H-tree leaves that follow the dense groups, so an outlying register can sit 78 um from its leaf buffer.
      - medium
-     - None kept. The builder's clustering, capacitance, slew, level and fanout settings leave these leaves as they are; our own clusters ahead of the builder upset its latency balancing; buffering long clock wires after the tree moves the port registers by up to 88 ps.
-     - Record "Clock slew on the small trees, cell count, ring pins". Three attempts missed, and the item stays in the pending list. Open.
+     - ``flow/clock_leaves.tcl``, after the tree: each register clock pin over 45 ps at SS on the estimate gets a buffer beside it, shared with its leaf's registers within 15 um, and fed from the leaf or a tree net above it, whichever keeps the group's arrival. Three earlier attempts missed: the builder's clustering, capacitance, slew, level and fanout settings leave these leaves as they are; our own clusters ahead of the builder upset its latency balancing; the resizer's clock-net buffering moves the port registers by up to 88 ps.
+     - Records "Clock slew on the small trees, cell count, ring pins" and "Clock leaves and the scan-input hold margin". Run from 5c41886: 12 leaf buffers, sign-off's worst register clock slew 44.2 ps at TT on both revisions (104.6 ps at 4140193). Run from a837046: 63.6 ps on one pin, 49 um from its leaf buffer and under the script's slew bar on the estimate, whose leaf wire routed longer and lower than at 5c41886. Open, in the pending list; the next attempt splits by distance from the leaf buffer too.
    * - R21
      - The 20 ps hold margin took the block 1.6% over its planned cell count, with 7,234 hold buffers. The platform's ``*xp*`` don't-use pattern also bars the kit's delay cells, so hold repair could only chain BUFx2 cells.
      - medium
@@ -153,6 +153,11 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
      - medium
      - ``flow/pins.tcl`` sorts the names. ``scripts/check_floorplan.tcl`` checks that every vector and ring bus runs from bit 0 upward along its edge.
      - The check finds five buses out of order on the c05c87d placement and none on the run at 4140193; ``make check-floorplan-bad`` shows it failing on two swapped ring bits. Passes.
+   * - R23
+     - Hold on a scan input missed at sign-off by 7.3 ps at FF, though the flow read it at +25 ps after the tree and +26.7 ps at global route. The port-to-head wire was estimated at about twice its extracted capacitance, and the head's clock came out 19 ps later against the input budget's reference than estimated. A Vt swap cannot reach it, and a delay cell needs the incremental route of R19.
+     - medium
+     - ``flow/flow.sdc`` lets the 16 scan inputs change 40 ps before the mean arrival, in the flow only, so hold repair keeps these paths 40 ps above its margin. Sign-off's constraints are unchanged.
+     - Record "Clock leaves and the scan-input hold margin": the run from 5c41886 missed by 7.3 ps on ``scan_in[9]``; in the run from a837046 that path has 37.7 ps at FF, and hold passes in both revisions (worst +0.6 ps at FF, a scan hop into ``valid_s0``). Passes.
 
 Status
 ======

@@ -4,7 +4,7 @@ Jacana-MAU Integration Notes
 
 Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base, changing only cell sizes, Vt and buffers.
 
-The base figures on this page come from the routed database of the run "delay cells for hold, ring pins in bit order" (commit 4140193, run record "Clock slew on the small trees, cell count, ring pins", section Run from 4140193) and from its sign-off with ``--record``, which ended ``SIGNOFF OPEN``. Where a figure comes from elsewhere, the text next to it says so. The base is not signed off, because clock slew at TT misses on 7 register clock pins (104.6 ps against 60 ps). The other 27 checks that apply pass. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
+The base figures on this page come from the routed database of the run "delay cells for hold, ring pins in bit order" (commit 4140193, run record "Clock slew on the small trees, cell count, ring pins", section Run from 4140193) and from its sign-off with ``--record``, which ended ``SIGNOFF OPEN``. Where a figure comes from elsewhere, the text next to it says so. The base is not signed off, because clock slew at TT misses on 7 register clock pins (104.6 ps against 60 ps). The other 27 checks that apply pass. Two later clean runs, at 5c41886 and a837046, added leaf buffers to the small clock trees and a hold margin at the scan inputs; the latest misses clock slew on one pin (63.6 ps) and passes every other check. Their figures differ from those below by a few ps (run record "Clock leaves and the scan-input hold margin"); this page moves to them with the first signed-off run. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
 The clock raise is built on that database. Round 1 of its ECO (Vt swaps) and round 2 (sizes and buffers) have both run, but round 2's route broke the layout at sign-off, so the revision is built from round 1 alone (commit 1d996fb, run record "Clock raise by timing ECO"). One cell differs from the base, in Vt only, and every wire is the base's. Its figures below are from ``signoff run signoff/mau_eco.toml --record`` on that revision, which ended ``SIGNOFF OPEN`` on the same clock slew as the base.
 
@@ -489,7 +489,7 @@ Both targets ran on the two revisions described here (record "Clock raise by tim
      - Chip assembly and the chip's DRC and LVS. The kit's SRAM and regfile macros have no layout, so they are empty cells in it
    * - Abstract LEF
      - ``mau.lef``
-     - Chip floorplan and routing: outline, pins and obstructions. It does not depend on the corner
+     - Chip floorplan and routing: outline, pins and obstructions. It does not depend on the corner. ``clk`` and ``ring_clk`` are marked ``USE CLOCK``, and the read-back fails if a Liberty clock pin is not
    * - Liberty, SS
      - ``mau_SS.lib``
      - Chip setup timing. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow delays. The clock pins are left undriven, so the insertion delay in the arcs is counted from the pin and the chip does not count a driver twice

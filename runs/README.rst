@@ -227,3 +227,23 @@ Each run that decided something has a record beside this table. Slacks are at th
      - drc, lvs and routing pass
      - 9,488
      - `Clock raise by timing ECO <2026-12-21-clock-raise.rst>`_
+   * - leaf buffers for the small clock trees; make signoff from an empty build folder, both revisions
+     - 5c41886
+     - GDS of both revisions, whole sign-off of each (SIGNOFF FAIL: hold on scan_in[9], and the clock slew rows that nothing failed under); own targets not run
+     - +10.7 at global route, +29.2 extracted; +6.9 at 888.9 ps in the clock raise
+     - 0
+     - -7.3 (sign-off, FF)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 9,489
+     - `Clock leaves and the scan-input hold margin <2026-12-21-clock-leaves.rst>`_
+   * - scan inputs keep 40 ps more hold margin in the flow; make signoff from an empty build folder, both revisions
+     - a837046
+     - GDS of both revisions, whole sign-off of each (SIGNOFF FAIL: clock slew on one pin, 63.6 ps), then --record and --release runs
+     - +10.7 at global route, +48.4 extracted; the clock raise needed no swap
+     - 0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 9,490
+     - `Clock leaves and the scan-input hold margin <2026-12-21-clock-leaves.rst>`_
