@@ -142,7 +142,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
      - The register part of ``clk`` (50 flip-flops without a clock gate, spread over the core) and the configuration gate's tree (147) missed the 60 ps clock slew limit at TT on long leaves, up to 110.3 ps at ``valid_s0``. The tree builder clusters sinks only from 200 sinks up, a constant that no option moves, and hangs smaller nets on H-tree leaves that follow the dense groups, so an outlying register can sit 78 um from its leaf buffer.
      - medium
      - ``flow/clock_leaves.tcl``, after the tree: each register clock pin over 45 ps at SS on the estimate gets a buffer beside it, shared with its leaf's registers within 15 um, and fed from the leaf or a tree net above it, whichever keeps the group's arrival. Three earlier attempts missed: the builder's clustering, capacitance, slew, level and fanout settings leave these leaves as they are; our own clusters ahead of the builder upset its latency balancing; the resizer's clock-net buffering moves the port registers by up to 88 ps.
-     - Records "Clock slew on the small trees, cell count, ring pins" and "Clock leaves and the scan-input hold margin". Run from 5c41886: 12 leaf buffers, sign-off's worst register clock slew 44.2 ps at TT on both revisions (104.6 ps at 4140193). Run from a837046: 63.6 ps on one pin, 49 um from its leaf buffer and under the script's slew bar on the estimate, whose leaf wire routed longer and lower than at 5c41886. Open, in the pending list; the next attempt splits by distance from the leaf buffer too.
+     - Records "Clock slew on the small trees, cell count, ring pins" and "Clock leaves and the scan-input hold margin". Run from 5c41886: 12 leaf buffers, sign-off's worst register clock slew 44.2 ps at TT on both revisions (104.6 ps at 4140193). Run from a837046: 63.6 ps on one pin, 49 um from its leaf buffer and under the script's slew bar on the estimate, whose leaf wire routed longer and lower than at 5c41886. Open, in the pending list. The script now also splits registers over 40 um from their leaf buffer, choosing each feed by every register's change; on the placement that gave 26 buffers and a worst estimated slew of 37.5 ps, not yet routed.
    * - R21
      - The 20 ps hold margin took the block 1.6% over its planned cell count, with 7,234 hold buffers. The platform's ``*xp*`` don't-use pattern also bars the kit's delay cells, so hold repair could only chain BUFx2 cells.
      - medium

@@ -12,13 +12,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # The tree builder clusters no clock net under 200 sinks, so the small trees leave far
 # registers on long leaf wires. Each register clock pin over CLOCK_LEAF_SLEW (slow
 # corner, placement estimate; the routed base at 4140193 read 104.6 ps at TT on a pin
-# that the estimate put at 58.5 ps) gets a buffer beside it, shared with its leaf's registers within CLOCK_LEAF_REACH um,
-# and fed from the leaf net or one of the CLOCK_LEAF_LEVELS - 1 tree nets above it,
-# whichever keeps the registers' arrival (clock_leaves.tcl).
+# that the estimate put at 58.5 ps) or over CLOCK_LEAF_LENGTH um from its leaf buffer
+# (at a837046 a pin 49 um away, at 41 ps on the estimate, read 63.6 ps routed) gets a
+# buffer beside it, shared with its leaf's registers within CLOCK_LEAF_REACH um. The
+# buffer is fed from the leaf net or the CLOCK_LEAF_LEVELS - 1 tree nets above it,
+# whichever least moves the group's arrival and every other register's; fed from
+# higher up, one buffer moved a whole gated tree by 55 ps (clock_leaves.tcl).
 export CLOCK_LEAF_SLEW = 45
+export CLOCK_LEAF_LENGTH = 40
 export CLOCK_LEAF_REACH = 15
 export CLOCK_LEAF_CELL = BUFx4_ASAP7_75t_L
-export CLOCK_LEAF_LEVELS = 4
+export CLOCK_LEAF_LEVELS = 2
 
 # The SDC is read again after the tree, with the port budgets taken from the built
 # tree, before timing repair. Setup repair keeps the 40 ps that the clock raise needs.

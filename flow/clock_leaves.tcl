@@ -4,12 +4,17 @@
 # smaller trees (the 50 registers without a clock gate, the configuration gate's
 # 147) hang on H-tree leaves that follow the dense register groups, so a leaf can
 # drive a register 80 um away through one long wire. Here each register clock pin
-# whose slow-corner slew, on the placement estimate, exceeds CLOCK_LEAF_SLEW gets a
-# buffer beside it, shared with the other registers of its leaf within
-# CLOCK_LEAF_REACH of it. Only leaf nets (driven by a tree buffer, loading
-# registers) are split, so the trunks and every other register keep their arrival.
+# whose slow-corner slew, on the placement estimate, exceeds CLOCK_LEAF_SLEW, or that
+# lies more than CLOCK_LEAF_LENGTH um from its leaf buffer, gets a buffer beside it,
+# shared with the other registers of its leaf within CLOCK_LEAF_REACH of it. Only leaf
+# nets (driven by a tree buffer, loading registers) are split; the trunks keep their
+# cells, and each new buffer's feed is chosen to keep every register's arrival.
 
-set leaf_slew [expr {double($::env(CLOCK_LEAF_SLEW))}]
+# The flow sources this file inside a procedure, so the limits are global by name.
+set ::leaf_slew [expr {double($::env(CLOCK_LEAF_SLEW))}]
+set ::leaf_length [expr {double($::env(CLOCK_LEAF_LENGTH))}]
+set leaf_slew $::leaf_slew
+set leaf_length $::leaf_length
 set leaf_reach [expr {double($::env(CLOCK_LEAF_REACH))}]
 set leaf_cell $::env(CLOCK_LEAF_CELL)
 set leaf_levels $::env(CLOCK_LEAF_LEVELS)
@@ -37,7 +42,15 @@ proc leaf_register_pins {block} {
       if {![string is double -strict $slew]} {
         utl::error FLW 930 "clock_leaves.tcl: no slew at [leaf_pin_name $iterm]"
       }
-      lappend pins [list $iterm $slew]
+      # Distance from the leaf buffer that drives the pin; 0 where no buffer does
+      set distance 0.0
+      set driver [leaf_driver [$iterm getNet]]
+      if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+      }
+      lappend pins [list $iterm $slew $distance]
     }
   }
   return $pins
@@ -51,10 +64,15 @@ proc leaf_worst {pins} {
   return $worst
 }
 
-proc leaf_over {pins limit} {
+# A pin is over when its estimated slew or its distance from its leaf buffer is
+proc leaf_is_over {pin} {
+  return [expr {[lindex $pin 1] > $::leaf_slew || [lindex $pin 2] > $::leaf_length}]
+}
+
+proc leaf_over {pins} {
   set over 0
   foreach pin $pins {
-    if {[lindex $pin 1] > $limit} {
+    if {[leaf_is_over $pin]} {
       incr over
     }
   }
@@ -96,6 +114,29 @@ proc leaf_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# Slow-corner arrival at every register clock pin outside a group
+proc leaf_arrivals {group} {
+  set arrivals {}
+  foreach pin $::leaf_all_pins {
+    if {[lindex $pin 0] in $group} {
+      continue
+    }
+    set value [get_property [get_pins [leaf_pin_name [lindex $pin 0]]] arrival_max_rise]
+    lappend arrivals [lindex $pin 0] $value
+  }
+  return $arrivals
+}
+
+# The largest change of arrival against such a list
+proc leaf_moved {arrivals} {
+  set moved 0.0
+  foreach {iterm value} $arrivals {
+    set now [get_property [get_pins [leaf_pin_name $iterm]] arrival_max_rise]
+    set moved [expr {max($moved, abs($now - $value))}]
+  }
+  return $moved
+}
+
 # A leaf net and the tree nets above it, up to a clock gate or the root
 proc leaf_sources {net levels} {
   set sources {}
@@ -121,16 +162,17 @@ proc leaf_dummy_load {inst} {
 
 estimate_parasitics -placement
 set pins [leaf_register_pins $block]
-puts [format "clock leaves: %d register clock pins, worst slew %.1f ps, %d over %.1f ps (SS, estimate)" \
-  [llength $pins] [leaf_worst $pins] [leaf_over $pins $leaf_slew] $leaf_slew]
+puts [format "clock leaves: %d register clock pins, worst slew %.1f ps, %d over %.1f ps (SS, estimate) or %.1f um from their leaf buffer" \
+  [llength $pins] [leaf_worst $pins] [leaf_over $pins] $leaf_slew $leaf_length]
 
 set added 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+  set ::leaf_all_pins $pins
   # Pins over the limit, by the net that drives them
   set by_net [dict create]
   foreach pin $pins {
     lassign $pin iterm slew
-    if {$slew > $leaf_slew} {
+    if {[leaf_is_over $pin]} {
       dict lappend by_net [[$iterm getNet] getName] $iterm
     }
   }
@@ -187,11 +229,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set n [llength $group]
       set location [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
       set target [leaf_arrival $group]
+      set others [leaf_arrivals $group]
       insert_buffer -buffer_cell $leaf_cell -location $location \
         -load_pins [leaf_sta_pins $group] \
         -buffer_name clock_leaf_buffer_$added -net_name clock_leaf_$added
       # The buffer's input goes to the net, of the leaf and the tree nets above it
-      # up to the clock gate, that brings the group nearest its old arrival
+      # up to the clock gate, that keeps both the group's arrival and every other
+      # register's nearest where they were: the cost is the larger of the group's
+      # change and the largest change elsewhere, since a long wire on a net near
+      # the root moves a whole gated tree
       set input [[leaf_driver [[lindex $group 0] getNet]] getInst]
       set input [$input findITerm A]
       set best ""
@@ -203,17 +249,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         connect_pin [get_nets [$source getName]] $input_pin
         estimate_parasitics -placement
         set arrival [leaf_arrival $group]
-        if {abs($arrival - $target) < $best_cost} {
+        set moved [leaf_moved $others]
+        set cost [expr {max(abs($arrival - $target), $moved)}]
+        if {$cost < $best_cost} {
           set best $source
-          set best_cost [expr {abs($arrival - $target)}]
+          set best_cost $cost
           set best_arrival $arrival
+          set best_moved $moved
         }
       }
       disconnect_pin [get_nets -of_objects $input_pin] $input_pin
       connect_pin [get_nets [$best getName]] $input_pin
       estimate_parasitics -placement
-      puts [format "clock leaf %d: %s, %d registers around (%.1f, %.1f) um, fed from %s, arrival %.1f ps, was %.1f ps" \
-        $added $net_name $n {*}$location [$best getName] $best_arrival $target]
+      puts [format "clock leaf %d: %s, %d registers around (%.1f, %.1f) um, fed from %s, arrival %.1f ps, was %.1f ps; other registers moved by up to %.1f ps" \
+        $added $net_name $n {*}$location [$best getName] $best_arrival $target $best_moved]
       incr added
     }
   }
@@ -222,9 +271,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set pins [leaf_register_pins $block]
 }
 
-set after_over [leaf_over $pins $leaf_slew]
-puts [format "clock leaves: %d buffers added, worst slew %.1f ps, %d pins over %.1f ps (SS, estimate)" \
-  $added [leaf_worst $pins] $after_over $leaf_slew]
+set after_over [leaf_over $pins]
+puts [format "clock leaves: %d buffers added, worst slew %.1f ps, %d pins over %.1f ps (SS, estimate) or %.1f um from their leaf buffer" \
+  $added [leaf_worst $pins] $after_over $leaf_slew $leaf_length]
 if {$after_over > 0} {
-  utl::error FLW 933 "clock_leaves.tcl: $after_over register clock pins still over $leaf_slew ps after three passes"
+  utl::error FLW 933 "clock_leaves.tcl: $after_over register clock pins still over $leaf_slew ps or $leaf_length um after three passes"
 }

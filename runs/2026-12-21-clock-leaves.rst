@@ -219,10 +219,36 @@ The base ended ``SIGNOFF FAIL`` with 27 checks passing and one failing, ``clocks
 
 A Vt swap of the leaf buffer on the routed database does not reach the limit: in a scratch session at TT on the flow's extraction, ``BUFx12`` in SLVT read 62.5 ps at the pin, and only a ``BUFx24`` in SLVT, a larger cell, read 59.9 ps.
 
-Next attempt, not yet run
--------------------------
+Next attempt: distance as well
+------------------------------
 
-The estimate cannot tell a 49 um leaf wire that routes at 44 ps from one that routes at 64 ps, so the leaf script should also split by distance from the leaf buffer. On the 4140193 placement, 158 register clock pins sit over 30 um from their leaf buffer, 68 over 40 um and 31 over 45 um, all on the small trees. A trial with a 40 um bar added 26 buffers and brought every estimated register clock slew under 37.5 ps, but one group's buffer, fed from the root net of the ``access_clk`` tree, moved 39 other registers by up to 55 ps. The source choice must therefore weigh the other registers' change as well as the group's; a trial of that ran too slowly to finish here, since each candidate source needs a fresh estimate of the whole block.
+The estimate cannot tell a 49 um leaf wire that routes at 44 ps from one that routes at 64 ps, so the leaf script now also splits by distance from the leaf buffer. On the 4140193 placement (the same as at 5c41886 and a837046), 158 register clock pins sit over 30 um from their leaf buffer, 68 over 40 um and 31 over 45 um, all on the small trees. Trials of the script in the scratch session above, on that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Buffers
+     - Worst register clock slew (SS, estimate)
+     - Split registers' arrival change
+     - Other registers moved by more than 2 ps
+   * - 45 ps only, feed from up to 3 nets above, group's arrival alone (the flow at a837046)
+     - 12
+     - 44.5 ps
+     - -9.9 to +6.4 ps
+     - 76, by up to 15 ps
+   * - 45 ps or 40 um, the same feed choice
+     - 26
+     - 37.5 ps
+     - -9.9 to +38.8 ps
+     - 121, by up to 55.2 ps
+   * - 45 ps or 40 um, feed from the leaf or the net above it, weighing every register's change
+     - 26
+     - 37.5 ps
+     - -9.9 to +10.1 ps
+     - 119, by up to 15.0 ps
+
+In the second trial one group's buffer was fed from the root net of the ``access_clk`` tree and moved 39 registers of that tree by up to 55 ps. The flow now uses the third setting (``CLOCK_LEAF_LENGTH`` = 40, ``CLOCK_LEAF_LEVELS`` = 2), which splits ``u_control.salu_field[0]`` too (13.4 ps on the estimate) and took 7 minutes in the trial. It has not yet run through routing and sign-off.
 
 The own targets of the same ``make signoff`` passed with no target missed: 80,992 placed cells against at most 82,318, 0.43% SLVT, 51.7% routed utilization, port-register skew 32.5 ps at SS against the own 44 ps, and all 16 scan chains (6,469 flip-flops) shifting correctly. xcheck passed, and targets-bad showed each own script failing on its bad input. The clock raise's own budget read 0.00% of area added, 0 of 81,003 base instances moved and 0.43% SLVT.
 

@@ -36,7 +36,7 @@ The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config
 Closed: the specification and interface, the design review table (R1 to R23, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, setup, hold (with the scan-input margin of review R23), slew, capacitance, port skew, IR drop and the cell count on the routed base, the clock raise to 1.125 GHz within its ECO budget and frozen check, the ring pins in bit order, hand-off views of both revisions with their read-back (`make handoff handoff-check`, the abstract's clock pins marked `USE CLOCK`), and the integration notes (figures from the run at 4140193).
 
 Open:
-- Clock slew at TT on one pin, in both revisions (review R20). Leaf buffers after the tree (`flow/clock_leaves.tcl`) took the 7 pins of 4140193 under the limit, 44.2 ps at 5c41886, but at a837046 one register 49 um from its leaf buffer, under the script's bar on the estimate, read 63.6 ps once its leaf wire routed longer and lower. The next attempt splits leaves by distance as well; the record gives its first trial.
+- Clock slew at TT on one pin, in both revisions (review R20). Leaf buffers after the tree (`flow/clock_leaves.tcl`) took the 7 pins of 4140193 under the limit, 44.2 ps at 5c41886, but at a837046 one register 49 um from its leaf buffer, under the script's bar on the estimate, read 63.6 ps once its leaf wire routed longer and lower. The flow now also splits leaves by distance from the leaf buffer (40 um), tried on the placement (worst estimated slew 37.5 ps, other registers moved by up to 15 ps) but not yet routed and signed off.
 - Release 1.0: not marked, since `signoff run --release` allows nothing open.
 - Round 2 of the clock raise: its detailed route of the routed database rewrote every net's wire and dropped the minimum-area patches of the nets it did not touch (139,086 down to 1,185), which sign-off's router check found as some 30,000 markers. The revision is built from round 1 alone until that route keeps untouched nets out of the router's reach; at a837046 round 1 needed no swap.
 - The ECO stage (`make eco`) routes the same way, so it has the same fault (review R19). A delay cell on the routed block therefore needs that route, and the hold miss of review R23 was mended in the flow's constraints instead.
