@@ -248,7 +248,7 @@ The estimate cannot tell a 49 um leaf wire that routes at 44 ps from one that ro
      - -9.9 to +10.1 ps
      - 119, by up to 15.0 ps
 
-In the second trial one group's buffer was fed from the root net of the ``access_clk`` tree and moved 39 registers of that tree by up to 55 ps. The flow now uses the third setting (``CLOCK_LEAF_LENGTH`` = 40, ``CLOCK_LEAF_LEVELS`` = 2), which splits ``u_control.salu_field[0]`` too (13.4 ps on the estimate) and took 7 minutes in the trial. It has not yet run through routing and sign-off.
+In the second trial one group's buffer was fed from the root net of the ``access_clk`` tree and moved 39 registers of that tree by up to 55 ps. The flow now uses the third setting (``CLOCK_LEAF_LENGTH`` = 40, ``CLOCK_LEAF_LEVELS`` = 2), which splits ``u_control.salu_field[0]`` too (13.4 ps on the estimate) and took 7 minutes in the trial. A scratch run of the flow's tree and global-route stages at 90141fd, 8 threads, on the same placement then added the 26 leaf buffers and 4,388 hold cells after the tree (11.8 min for the stage), and at global route reached +12.8 ps of setup on its estimate with 178 hold cells and no overflow, against +10.7 ps, 188 cells and no overflow at a837046. It has not yet run through detailed routing and sign-off.
 
 The own targets of the same ``make signoff`` passed with no target missed: 80,992 placed cells against at most 82,318, 0.43% SLVT, 51.7% routed utilization, port-register skew 32.5 ps at SS against the own 44 ps, and all 16 scan chains (6,469 flip-flops) shifting correctly. xcheck passed, and targets-bad showed each own script failing on its bad input. The clock raise's own budget read 0.00% of area added, 0 of 81,003 base instances moved and 0.43% SLVT.
 

@@ -6,7 +6,7 @@ Jacana-MAU is one match-action stage of a 12.8 Tb/s switch pipeline, placed 192 
 
 ## Targets and results
 
-The figures come from one `make signoff` at commit a837046 (RTL da9a2b5) from an empty build folder, which built both revisions to GDS, signed off each and ran the own targets (record "Clock leaves and the scan-input hold margin" in `runs/`), and from `signoff run --record` on each revision's databases from that build (figures in `runs/signoff.csv`). Neither revision is signed off. Both end `SIGNOFF FAIL` on clock slew at TT on one register clock pin, 63.6 ps against 60 ps, and the clock raise also on its frozen check, which stops when the revision's database equals the base's, as it does here (round 1 found nothing to swap). Every other check that applies passes on both. The pending list was empty at a837046; it now lists the clock slew pin and the frozen check, the latter as a `tool:` row, and no whole sign-off has run with it yet. Release 1.0 is not marked, since `signoff run --release` allows nothing open.
+The figures come from one `make signoff` at commit a837046 (RTL da9a2b5) from an empty build folder, which built both revisions to GDS, signed off each and ran the own targets (record "Clock leaves and the scan-input hold margin" in `runs/`), and from `signoff run --record` on each revision's databases from that build (figures in `runs/signoff.csv`). Neither revision is signed off. Both end `SIGNOFF FAIL` on clock slew at TT on one register clock pin, 63.6 ps against 60 ps, and the clock raise also on its frozen check, which stops when the revision's database equals the base's, as it does here (round 1 found nothing to swap). Every other check that applies passes on both. The pending list was empty at a837046; it now lists the clock slew pin and the frozen check, the latter as a `tool:` row, and the clock raise's `--record` run, which read it, ended `SIGNOFF OPEN`. Release 1.0 is not marked, since `signoff run --release` allows nothing open. The flow at the head of the repository adds a further clock-leaf change (commit 90141fd) that has not yet run through routing.
 
 | Target | Specification | Base, 1.08 GHz | Clock raise, 1.125 GHz | Source |
 |---|---|---|---|---|
@@ -33,11 +33,12 @@ The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the design review table (R1 to R23, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, setup, hold (with the scan-input margin of review R23), slew, capacitance, port skew, IR drop and the cell count on the routed base, the clock raise to 1.125 GHz within its ECO budget and frozen check, the ring pins in bit order, hand-off views of both revisions with their read-back (`make handoff handoff-check`, the abstract's clock pins marked `USE CLOCK`), and the integration notes (figures from the run at 4140193).
+Closed: the specification and interface, the design review table (R1 to R23, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, setup, hold (with the scan-input margin of review R23), slew, capacitance, port skew, IR drop and the cell count on the routed base, the clock raise to 1.125 GHz within its ECO budget (at a837046 the base itself met 888.9 ps, so round 1 changed nothing), the ring pins in bit order, hand-off views of both revisions with their read-back (`make handoff handoff-check`, the abstract's clock pins marked `USE CLOCK`), and the integration notes (figures from the run at 4140193).
 
 Open:
 - Clock slew at TT on one pin, in both revisions (review R20). Leaf buffers after the tree (`flow/clock_leaves.tcl`) took the 7 pins of 4140193 under the limit, 44.2 ps at 5c41886, but at a837046 one register 49 um from its leaf buffer, under the script's bar on the estimate, read 63.6 ps once its leaf wire routed longer and lower. The flow now also splits leaves by distance from the leaf buffer (40 um), tried on the placement (worst estimated slew 37.5 ps, other registers moved by up to 15 ps) but not yet routed and signed off.
 - Release 1.0: not marked, since `signoff run --release` allows nothing open.
+- The clock raise's frozen check stops with an error when the revision's database equals the base's, which it did at a837046. It stands in `signoff/pending` as a `tool:` row, with the own `eco_budget.tcl` (nothing moved, added or removed) in its place.
 - Round 2 of the clock raise: its detailed route of the routed database rewrote every net's wire and dropped the minimum-area patches of the nets it did not touch (139,086 down to 1,185), which sign-off's router check found as some 30,000 markers. The revision is built from round 1 alone until that route keeps untouched nets out of the router's reach; at a837046 round 1 needed no swap.
 - The ECO stage (`make eco`) routes the same way, so it has the same fault (review R19). A delay cell on the routed block therefore needs that route, and the hold miss of review R23 was mended in the flow's constraints instead.
 - One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
