@@ -254,4 +254,4 @@ The own targets of the same ``make signoff`` passed with no target missed: 80,99
 
 The clock raise ended ``SIGNOFF FAIL`` with 27 checks passing: ``clocks`` on the same pin, and ``frozen``, which stopped with "frozen.start is the final layout itself". Round 1 swapped nothing, so the revision's database is the base's byte for byte (``cmp`` of the two ``6_final.odb``). The check serves an ECO that changed something and cannot judge one that changed nothing, so it stands in the pending list as a ``tool:`` row, with the own ``eco_budget.tcl`` in its place. Its other figures at 888.9 ps: setup +12.5 ps at SS, hold +0.6 ps at FF, port-register skew 32.4 ps against 44.4 ps, IR drop 0.84% and 1.34%, power 99.8 mW on the workload.
 
-``make handoff handoff-check handoff-check-bad`` then ran in the same worktree on these databases and passed, the abstracts with ``clk`` and ``ring_clk`` marked ``USE CLOCK``. ``signoff run --record`` followed for each revision from the repository (``runs/signoff.csv``), with the lock compared and passing. The base's run started before the clock slew row was back in the pending list and ended ``SIGNOFF FAIL`` on that pin alone; the clock raise's read the list with both rows and ended ``SIGNOFF OPEN``, 27 checks passing, open: frozen and clocks. ``signoff run --release`` of the base then ended ``SIGNOFF FAIL`` on the clock slew pin, which a release does not allow open; 28 checks passed.
+``make handoff handoff-check handoff-check-bad`` then ran in the same worktree on these databases and passed, the abstracts with ``clk`` and ``ring_clk`` marked ``USE CLOCK``. ``signoff run --record`` followed for each revision from the repository (``runs/signoff.csv``), with the lock compared and passing. The base's run started before the clock slew row was back in the pending list and ended ``SIGNOFF FAIL`` on that pin alone; the clock raise's read the list with both rows and ended ``SIGNOFF OPEN``, 27 checks passing, open: frozen and clocks. ``signoff run --release`` then ended ``SIGNOFF FAIL`` on each revision, since a release allows nothing open: the base on the clock slew pin (28 checks passed), the clock raise on that pin and on the frozen check (28 passed).
