@@ -28,10 +28,6 @@ proc base_name {master_name} {
 }
 
 timing_summary "round 2 before"
-set setup_before [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-  dict set setup_before [get_full_name [get_property $path_end endpoint]] 1
-}
 
 # Each instance's master, place and orientation before the repair
 set before [dict create]
@@ -83,9 +79,11 @@ source $::env(FLOW_DIR)/hold_cells.tcl
 global_route -start_incremental
 
 # Pin swaps would rewire kept nets, and clones and removed buffers would change the
-# netlist more than sizes and buffers.
+# netlist more than sizes and buffers. Vt swaps are left to round 1, because the
+# resizer drops the wires of every net on a cell that it swaps, so its own swaps would
+# send untouched nets to the router.
 repair_timing -setup -setup_margin $::env(RAISE_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
 # Hold repair stops with RSZ-3009 when it buffers a net that an input port drives
 # (scan_in[4] reaches its flip-flop directly), so those nets are held for this step.
@@ -144,7 +142,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets of new, resized and moved cells lose their wires. A resized cell has other pin
-# shapes, so its nets are routed again even where it stays in place.
+# shapes, so its nets are routed again even where it stays in place. The resizer has
+# already dropped the wires of most of them.
 set moved 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -174,43 +173,16 @@ dict for {name net} $nets {
     incr stripped
   }
 }
-puts "RAISE $moved base cells moved; the wires of $stripped nets are stripped for rerouting"
+puts "RAISE $moved base cells moved; [dict size $nets] nets to route again, $stripped of them stripped here"
+source $::env(FLOW_DIR)/eco_route.tcl
+set restored [eco_restore_wires $::env(RAISE_IN).odb $nets]
+puts "RAISE [llength $restored] untouched nets given back the wires that the repair dropped: $restored"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_raise_2.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/raise_2_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_arguments
-set violations [detailed_route_num_drvs]
-puts "RAISE detailed route: $violations violations"
-if {$violations > 0} {
-  error "round2_size.tcl: $violations routing violations remain after the detailed route"
-}
+puts "RAISE round 2: $added cells added, $resized resized, $swapped Vt swaps, $moved base cells moved"
 
-# The platform has no diode cell, so a rerouted net that breaks the antenna rule is
-# only reported here, and sign-off's antenna check judges it.
-check_antennas -report_file $::env(REPORTS_DIR)/raise_2_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RAISE_OUT).spef
-file delete [$block getName].totCap
-foreach corner_name $::env(CORNERS) {
-  read_spef -corner $corner_name $::env(RAISE_OUT).spef
-}
-set fixed [dict size $setup_before]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-  if {[dict exists $setup_before [get_full_name [get_property $path_end endpoint]]]} {
-    incr fixed -1
-  }
-}
-timing_summary "round 2 after, extracted"
-puts "RAISE round 2: $added cells added, $resized resized, $swapped Vt swaps, $moved base cells moved,\
-  $fixed of [dict size $setup_before] failing endpoints fixed"
-
+# The detailed route runs in a session of its own (flow/eco_route_run.tcl). Beside
+# this session's timing data it went over 14 GB at 4 threads, and alone it takes 9 GB.
 dict for {name inst} $kept {
   $inst setDoNotTouch 0
 }

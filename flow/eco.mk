@@ -31,9 +31,14 @@ ECO_ENV = ECO_SOURCE=$(abspath $(ECO_SOURCE_RESULTS)) ECO_SDC=$(abspath $(ECO_SD
 
 .PHONY: eco
 
-$(ECO_FILL_ODB): $(FINAL_ODB) flow/eco_repair.tcl flow/eco.mk
+# Every net that the repair left alone must keep the base's wire.
+$(ECO_FILL_ODB): $(FINAL_ODB) flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route_check.tcl flow/eco.mk
 	$(ECO_ENV) $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	  run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl \
+	  > $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)/6_0_eco_wires.log 2>&1 \
+	  || { grep '^WIRES\|^ERROR' $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)/6_0_eco_wires.log; \
+	       mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_ODB): $(ECO_FILL_ODB) flow/layer_rc.tcl

@@ -18,7 +18,7 @@ RAISE_SETUP_MARGIN = 5
 RAISE_HOLD_MARGIN = 2
 RAISE_SLVT_SHARE = 26
 
-.PHONY: raise raise-round1 raise-round2
+.PHONY: raise raise-round1 raise-round2 raise-route-check-bad
 
 # Copy of the routed base database with its parasitics
 $(RAISE_RESULTS)/raise_0_base.odb: $(FINAL_ODB)
@@ -35,13 +35,37 @@ $(RAISE_RESULTS)/raise_1_vt.odb: $(RAISE_RESULTS)/raise_0_base.odb eco/round1_vt
 
 raise-round1: $(RAISE_RESULTS)/raise_1_vt.odb
 
-# Round 2: sizing and buffers, with an incremental route of the changed nets
-$(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_1_vt.odb eco/round2_size.tcl flow/grt_prepare.tcl flow/hold_cells.tcl $(RAISE_CONSTRAINTS)
-	RAISE_IN=$(abspath $(RAISE_RESULTS))/raise_1_vt RAISE_OUT=$(abspath $(RAISE_RESULTS))/raise_2_size \
+# Round 2: sizing and buffers, then an incremental route of the changed nets in a
+# session of its own. Every other net must keep the base's wire, or the result is set
+# aside.
+RAISE_LOGS = $(FLOW_WORK)/logs/asap7/mau/$(RAISE_VARIANT)
+
+$(RAISE_RESULTS)/raise_2_placed.odb: $(RAISE_RESULTS)/raise_1_vt.odb eco/round2_size.tcl flow/grt_prepare.tcl \
+  flow/hold_cells.tcl flow/eco_route.tcl $(RAISE_CONSTRAINTS)
+	RAISE_IN=$(abspath $(RAISE_RESULTS))/raise_1_vt RAISE_OUT=$(abspath $(RAISE_RESULTS))/raise_2_placed \
 	  RAISE_SETUP_MARGIN=$(RAISE_SETUP_MARGIN) RAISE_HOLD_MARGIN=$(RAISE_HOLD_MARGIN) \
 	  $(RAISE_ORFS) run RUN_SCRIPT=eco/round2_size.tcl RUN_LOG_NAME_STEM=raise_2_size
 
+$(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_2_placed.odb flow/eco_route.tcl flow/eco_route_run.tcl \
+  flow/eco_route_check.tcl
+	ECO_ROUTE_IN=$(abspath $(RAISE_RESULTS))/raise_2_placed ECO_ROUTE_OUT=$(abspath $(RAISE_RESULTS))/raise_2_size \
+	  $(RAISE_ORFS) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=raise_2_route
+	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(RAISE_LOGS)/raise_2_wires.log 2>&1 \
+	  || { grep '^WIRES\|^ERROR' $(RAISE_LOGS)/raise_2_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
+	grep '^WIRES' $(RAISE_LOGS)/raise_2_wires.log
+
 raise-round2: $(RAISE_RESULTS)/raise_2_size.odb
+
+# The wire check must fail on round 2's result with one untouched net's patches
+# dropped and one touched net's wire removed.
+raise-route-check-bad: $(RAISE_RESULTS)/raise_2_size.odb
+	mkdir -p $(TARGETS_BAD)
+	BASE=$(FINAL_ODB) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl \
+	  > $(TARGETS_BAD)/raise_wires_make.log 2>&1
+	! BASE=$(FINAL_ODB) ODB=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) flow/eco_route_check.tcl \
+	  > $(TARGETS_BAD)/raise_wires.log 2>&1
+	grep '^WIRES 1 untouched nets with other wires' $(TARGETS_BAD)/raise_wires.log
+	grep '^WIRES 1 touched nets without a wire' $(TARGETS_BAD)/raise_wires.log
 
 # The last round's database and SDC as the variant's fill stage, then the flow's own
 # final report (extraction, netlist, SPEF) and GDS. The synthesized netlist is the

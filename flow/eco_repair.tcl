@@ -136,9 +136,11 @@ foreach bterm [$block getBTerms] {
 if {"design" in $::env(ECO_REPAIRS)} {
   repair_design_helper
 }
+# The resizer drops the wires of every net on a cell that it swaps to another Vt, so
+# Vt swaps are left out too, to keep those nets' wires.
 if {"setup" in $::env(ECO_REPAIRS)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 }
 if {"hold" in $::env(ECO_REPAIRS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -149,7 +151,7 @@ print_figures "after repair, before routing" $figures_repaired
 
 # Changed cells
 # A Vt swap keeps the footprint and the pin shapes, so such a cell stays put and its
-# wires stay. Every other change of master counts as a resize.
+# nets need no new route. Every other change of master counts as a resize.
 proc cell_footprint {master_name} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
   return $base
@@ -249,6 +251,9 @@ proc strip_wires {nets} {
 set stripped [strip_wires [dict values $reroute]]
 puts "ECO cells: $added added, $removed removed, $resized resized, $swapped Vt-swapped,\
   $moved moved; [dict size $reroute] nets to route again, $stripped with wires stripped"
+source $::env(FLOW_DIR)/eco_route.tcl
+set restored [eco_restore_wires $::env(ECO_SOURCE)/6_final.odb $reroute]
+puts "ECO [llength $restored] untouched nets given back the wires that the repair dropped"
 puts "ECO cells added by master: $added_masters"
 
 # The changed nets get their guides with unlimited capacity. With the real
@@ -258,10 +263,7 @@ puts "ECO cells added by master: $added_masters"
 log_cmd global_route -end_incremental -infinite_cap -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing
-# The router can stop on a pin without an access point (DRT-1231) on a net that the
-# repair left alone, next to a changed cell. That net's wires are stripped as well and
-# the route runs again.
+# Detailed routing of the nets without a wire, with every other net held as it is
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -271,40 +273,15 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-set route_log $::env(LOG_DIR)/6_0_eco_route.log
-set route_runs 0
-while {1} {
-  incr route_runs
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route {*}$route_args} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  set nets {}
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if {[llength $nets] == 0 || $route_runs >= 4} {
-    error "eco_repair.tcl: detailed route failed: $message"
-  }
-  puts "ECO detailed route stopped on [llength $nets] pins without access:\
-    [lmap {line pin} $pins {set pin}]; their nets' wires are stripped"
-  strip_wires $nets
-}
+eco_detailed_route $route_args
+set route_runs 1
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1]} {
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
+    incr route_runs
     incr antenna_rounds
   }
 }

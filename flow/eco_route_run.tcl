@@ -1,0 +1,47 @@
+# Detailed route of an ECO database whose changed nets have no wire, then fill and the
+# timing on extracted wires
+# Usage (make run): ECO_ROUTE_IN and ECO_ROUTE_OUT name the stems (.odb, .sdc, .spef)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ROUTE_IN).odb
+set block [ord::get_db_block]
+set stem [file tail $::env(ECO_ROUTE_OUT)]
+
+# Route
+source $::env(FLOW_DIR)/eco_route.tcl
+set route_start [clock seconds]
+eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set violations [detailed_route_num_drvs]
+puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $route_start}] s"
+if {$violations > 0} {
+  error "eco_route_run.tcl: $violations routing violations remain after the detailed route"
+}
+
+# The platform has no diode cell, so a rerouted net that breaks the antenna rule is
+# only reported here, and sign-off's antenna check judges it.
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_ROUTE_OUT).odb
+
+# Timing on the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(ECO_ROUTE_IN).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_ROUTE_OUT).spef
+file delete [$block getName].totCap
+foreach corner_name $::env(CORNERS) {
+  read_spef -corner $corner_name $::env(ECO_ROUTE_OUT).spef
+}
+puts [format "ECO after the route, extracted: setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WNS %.1f ps,\
+  %d endpoints; %d slew and %d capacitance violations" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+write_sdc -no_timestamp $::env(ECO_ROUTE_OUT).sdc
