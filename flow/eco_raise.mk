@@ -56,9 +56,9 @@ $(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_2_placed.odb flow/eco_
 
 raise-round2: $(RAISE_RESULTS)/raise_2_size.odb
 
-# The wire check must fail on round 2's result with one untouched net's patches
-# dropped and one touched net's wire removed.
-raise-route-check-bad: $(RAISE_RESULTS)/raise_2_size.odb
+# The wire check must fail on round 1's result with one untouched net's patches
+# dropped and one resized buffer's output net left without a wire.
+raise-route-check-bad: $(RAISE_RESULTS)/raise_1_vt.odb
 	mkdir -p $(TARGETS_BAD)
 	BASE=$(FINAL_ODB) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl \
 	  > $(TARGETS_BAD)/raise_wires_make.log 2>&1
