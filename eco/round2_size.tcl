@@ -181,8 +181,8 @@ puts "RAISE [llength $restored] untouched nets given back the wires that the rep
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_raise_2.rpt
 puts "RAISE round 2: $added cells added, $resized resized, $swapped Vt swaps, $moved base cells moved"
 
-# The detailed route runs in a session of its own (flow/eco_route_run.tcl). Beside
-# this session's timing data it went over 14 GB at 4 threads, and alone it takes 9 GB.
+# The detailed route runs in a session of its own (flow/eco_route_run.tcl), so that
+# this session's timing data does not add to the router's memory.
 dict for {name inst} $kept {
   $inst setDoNotTouch 0
 }
