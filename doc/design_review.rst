@@ -136,13 +136,13 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
    * - R19
      - The ECO stage stripped every signal wire and routed the block again. Every untouched net's parasitics changed, and the clock raise's frozen check could not pass that way.
      - medium
-     - ``flow/eco_repair.tcl`` locks unchanged cells, strips wires only from nets whose pins changed or moved, and routes those incrementally.
-     - Tested on a copy of the first routed block up to the detailed route: setup and hold repair added 291 cells and left 574 nets to route again. No detailed route of the stage has finished (about 29 GB, each attempt stopped beside another route). Round 2 of the clock raise runs the same steps, and its route finished: the router rewrote every net's wire and dropped the minimum-area patches of the untouched nets (139,086 down to 1,185), and sign-off's router check found some 30,000 markers (record "Clock raise by timing ECO"). Open, until the untouched nets are kept out of the router's reach.
+     - ``flow/eco_route.tcl`` holds every routed signal net as special wiring of the same net while the detailed router runs, so the router routes only the nets without a wire and leaves the others' shapes as they are. Untouched nets whose wire the resizer dropped get it back from the input database. ``flow/eco_route_check.tcl`` then requires every untouched net's wire, patches included, to equal the base's. Round 2 of the clock raise and the ECO stage both use them.
+     - Record "Release 1.0": round 2 on the routed base of a837046, run with wider margins to give it work, added 62 cells and resized 18; 174 nets were routed again in 24 minutes with no violation, and the wire check found no untouched net changed (138,090 patches in the base, 138,150 after). The earlier route had rewritten every net and left 1,185 patches. The ECO stage was not run after the change. Passes on that test.
    * - R20
      - The register part of ``clk`` (50 flip-flops without a clock gate, spread over the core) and the configuration gate's tree (147) missed the 60 ps clock slew limit at TT on long leaves, up to 110.3 ps at ``valid_s0``. The tree builder clusters sinks only from 200 sinks up, a constant that no option moves, and hangs smaller nets on H-tree leaves that follow the dense groups, so an outlying register can sit 78 um from its leaf buffer.
      - medium
      - ``flow/clock_leaves.tcl``, after the tree: each register clock pin over 45 ps at SS on the estimate gets a buffer beside it, shared with its leaf's registers within 15 um, and fed from the leaf or a tree net above it, whichever keeps the group's arrival. Three earlier attempts missed: the builder's clustering, capacitance, slew, level and fanout settings leave these leaves as they are; our own clusters ahead of the builder upset its latency balancing; the resizer's clock-net buffering moves the port registers by up to 88 ps.
-     - Records "Clock slew on the small trees, cell count, ring pins" and "Clock leaves and the scan-input hold margin". Run from 5c41886: 12 leaf buffers, sign-off's worst register clock slew 44.2 ps at TT on both revisions (104.6 ps at 4140193). Run from a837046: 63.6 ps on one pin, 49 um from its leaf buffer and under the script's slew bar on the estimate, whose leaf wire routed longer and lower than at 5c41886. Open, in the pending list. The script now also splits registers over 40 um from their leaf buffer, choosing each feed by every register's change; on the placement that gave 26 buffers and a worst estimated slew of 37.5 ps, not yet routed.
+     - Records "Clock slew on the small trees, cell count, ring pins" and "Clock leaves and the scan-input hold margin". Run from 5c41886: 12 leaf buffers, sign-off's worst register clock slew 44.2 ps at TT on both revisions (104.6 ps at 4140193). Run from a837046: 63.6 ps on one pin, 49 um from its leaf buffer and under the script's slew bar on the estimate, whose leaf wire routed longer and lower than at 5c41886. The script now also splits registers over 40 um from their leaf buffer, choosing each feed by every register's change. Run from d3e91f6 (record "Release 1.0"): 26 leaf buffers, sign-off's worst register clock slew 26.3 ps at TT on both revisions. Passes.
    * - R21
      - The 20 ps hold margin took the block 1.6% over its planned cell count, with 7,234 hold buffers. The platform's ``*xp*`` don't-use pattern also bars the kit's delay cells, so hold repair could only chain BUFx2 cells.
      - medium

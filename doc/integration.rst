@@ -2,16 +2,18 @@
 Jacana-MAU Integration Notes
 ==============================
 
-Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base, changing only cell sizes, Vt and buffers.
+Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base. Its ECO may change only cell sizes, Vt and buffers.
 
-The base figures on this page come from the routed database of the run "delay cells for hold, ring pins in bit order" (commit 4140193, run record "Clock slew on the small trees, cell count, ring pins", section Run from 4140193) and from its sign-off with ``--record``, which ended ``SIGNOFF OPEN``. Where a figure comes from elsewhere, the text next to it says so. The base is not signed off, because clock slew at TT misses on 7 register clock pins (104.6 ps against 60 ps). The other 27 checks that apply pass. Two later clean runs, at 5c41886 and a837046, added leaf buffers to the small clock trees and a hold margin at the scan inputs; the latest misses clock slew on one pin (63.6 ps) and passes every other check. Their figures differ from those below by a few ps (run record "Clock leaves and the scan-input hold margin"); this page moves to them with the first signed-off run. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
+The figures on this page come from one ``make signoff`` from an empty build folder at commit d3e91f6, whose design, constraints and flow are those of commit 90141fd (run record "Release 1.0"). That run built both revisions to GDS and ran sign-off on each. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
-The clock raise is built on that database. Round 1 of its ECO (Vt swaps) and round 2 (sizes and buffers) have both run, but round 2's route broke the layout at sign-off, so the revision is built from round 1 alone (commit 1d996fb, run record "Clock raise by timing ECO"). One cell differs from the base, in Vt only, and every wire is the base's. Its figures below are from ``signoff run signoff/mau_eco.toml --record`` on that revision, which ended ``SIGNOFF OPEN`` on the same clock slew as the base.
+The base is signed off. The sign-off in that run ended ``SIGNOFF FAIL`` only because the pending list at d3e91f6 kept a row for register clock slew, which now passes (26.3 ps worst at TT against 60 ps), and sign-off fails a pending row that has nothing left under it. With the row removed, ``signoff run --record`` and ``--release`` on the same databases at commit dfb7c1c ended ``SIGNOFF PASS``. Release 1.0 (tag ``v1.0``) carries these figures. The project's own targets of both revisions (cell count, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed.
+
+Round 1 of the clock raise's ECO (Vt swaps) found setup and hold met at 888.9 ps and swapped no cell, so the clock raise's database equals the base's byte for byte. Every cell and wire is the base's, and so are the pins, the clock tree and the scan chains. Round 2 (sizes and buffers) is not part of the build. The clock raise is open only on sign-off's frozen check and passes every other check that applies. That check stops with an error when a database equals its start, as this one does, so it stays in the pending list as a tool row, with the project's own ECO budget check (no instance moved, added or removed) in its place. Its ``--record`` run at dfb7c1c ended ``SIGNOFF OPEN`` on that row alone. Where the two revisions share a figure, it is given once.
 
 Outline and pins
 ================
 
-The die is 226.422 x 174.960 um, and the core is inset by 1.08 um on all sides. Stages abut at a pitch of 226.422 um. Each signal pin is a 0.240 x 0.024 um shape that touches the die edge and sits on a routing track of 0.048 um pitch, so neighbouring pins are 0.288 um or 0.336 um apart. The positions below are pin centres in block coordinates, placed by ``flow/pins.tcl`` and read from the routed database with OpenROAD. The delivered LEF gives the exact shapes.
+The die is 226.422 x 174.960 um, and the core is inset by 1.08 um on all sides. Stages abut at a pitch of 226.422 um. Each signal pin is a 0.240 x 0.024 um shape that touches the die edge and sits on a routing track of 0.048 um pitch, so neighbouring pins are 0.288 um or 0.336 um apart. The positions below are pin centres in block coordinates, placed by ``flow/pins.tcl`` and read from the DEF of the routed database (``6_final.def``). They are the same as in the earlier runs, and a sample of them agrees with the delivered LEF, which gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -172,41 +174,46 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The range in parentheses is the earliest and the latest clock pin from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals.
+The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The two revisions share one database, and sign-off and ``clocks.tcl`` read the same arrivals on each, so the table holds for both.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Base (ps)
-     - Clock raise (ps)
+     - Mean (ps)
+     - Earliest to latest (ps)
    * - ``clk``
      - SS
-     - 337.8 (280.8 to 399.4)
-     - 337.8 (281.1 to 399.3)
+     - 338.6
+     - 280.2 to 398.9
    * - ``clk``
      - TT
-     - 246.8
-     - 246.8
+     - 247.0
+     - not measured
    * - ``clk``
      - FF
-     - 196.1 (158.8 to 223.7)
-     - 196.2 (158.7 to 223.6)
+     - 196.0
+     - 156.9 to 222.8
    * - ``ring_clk``
      - SS
-     - 186.5 (173.5 to 193.2)
-     - 186.5 (173.5 to 193.4)
+     - 186.3
+     - 173.3 to 192.4
    * - ``ring_clk``
      - TT
-     - 133.9
-     - 133.9
+     - 133.7
+     - not measured
    * - ``ring_clk``
      - FF
-     - 104.5 (96.8 to 108.8)
-     - 104.5 (96.5 to 108.5)
+     - 104.3
+     - 96.5 to 108.4
 
-The registers at the ports are close to the mean. Sign-off puts the 1,047 port registers on ``clk`` within 28.7 ps of it at SS, 20.5 ps at TT and 15.8 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The 116 port registers on ``ring_clk`` are within 6.7 ps at SS. The chip's tree should bring ``clk`` to neighbouring stages at the same time, because each stage's port budgets count from its mean arrival.
+The registers at the ports are close to the mean. Sign-off puts the 1,047 port registers on ``clk`` within 32.2 ps of it at SS, 28.2 ps at TT and 25.4 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The farthest is ``valid_s0`` at every corner. The 118 port registers on ``ring_clk`` are within 6.1 ps at SS. The chip's tree should bring ``clk`` to neighbouring stages at the same time, because each stage's port budgets count from its mean arrival.
+
+Slack and hold margin
+---------------------
+
+Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +49.3 ps of slack in the base and +13.4 ps in the clock raise, in both worst into the write data of SALU 0's counter regfile. Hold does not depend on the period, so it is the same in both revisions, +27.4 ps at SS, +18.5 ps at TT and +3.7 ps at FF. The worst hold path is the scan hop from ``data_s2[47]`` into the scan input of ``valid_s0``, at +3.7 ps at FF in both modes. That margin is small. Flat timing at the chip level, with the chip's own clock tree, extraction and derating, can read hold inside a block a few ps worse than the block alone. The chip team should therefore time hold across the block with its views and parasitics (the netlist and SPEF under `Hand-off views`_) rather than take this figure as a guarantee.
 
 Port budgets
 ============
@@ -262,7 +269,7 @@ Each budget is the part of the period that the block leaves to the outside, coun
 
 The base figures are in ``constraints/mau.sdc`` and ``signoff/mau.limits.toml``, those of the clock raise in ``eco/func.sdc`` and ``signoff/mau_eco.limits.toml``. In the shift mode both clocks run at 10 ns, and all ports take 40% in and 38% out (4,000 ps and 3,800 ps). ``scan_en`` and ``scan_mode`` are constants in each mode (see `Scan`_).
 
-Note that the two vector budgets are not a split of one cycle between neighbouring stages. The outside of a stage's output is the next stage's input logic, which is allowed 60% of the period by its budget, while the output path itself may take 62%. The path between two stages must therefore be timed at the chip level with the Liberty views of both. The vector leaves a stage from a register, and in the next stage it passes the key crossbar before its first register. At SS the worst vector output (``phv_out_data[46]``) has 260.8 ps of slack against its budget.
+Note that the two vector budgets are not a split of one cycle between neighbouring stages. The outside of a stage's output is the next stage's input logic, which is allowed 60% of the period by its budget, while the output path itself may take 62%. The path between two stages must therefore be timed at the chip level with the Liberty views of both. The vector leaves a stage from a register, and in the next stage it passes the key crossbar before its first register. At SS the worst vector output (``phv_out_data[46]``) has 267.3 ps of slack against its budget in the base and 243.3 ps in the clock raise.
 
 Traffic
 =======
@@ -283,7 +290,7 @@ The core keeps processing vectors through a ring reset. A core reset (``rst_n``)
 Scan
 ====
 
-Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for this database (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all.
+Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for the base (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all. The clock raise has the same chains, since its database is the base's.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +400,7 @@ Every flip-flop is a scan flip-flop except the 12 stages of the block's six sync
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``rst_n`` and ``ring_rst_n`` high, and run ``clk`` and ``ring_clk`` at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so in test the reset pins act on the flip-flops directly. The clock gates take ``scan_en`` as their test enable, so the gated branches shift too. The scan flip-flop has only an inverting output, so each stage of a chain inverts. A bit at ``scan_in`` appears at ``scan_out`` after as many shifts as the chain has flip-flops, inverted when that number is odd, which the last column shows.
 
-The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,336.7 ps of setup slack at SS and 8.5 ps of hold slack at FF. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock and shifts all 16 chains of this database correctly.
+The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,301.8 ps of setup slack at SS and 3.7 ps of hold slack at FF, on the same scan hop as the ``func`` mode, and both revisions read the same figures. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly.
 
 The flow sizes the tree of ``scan_en`` to some 6,500 pins by the design rules only, and sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode. The tester must therefore leave at least one shift cycle between a change of either pin and the next clock edge. Capture is not a separate mode. Sign-off times ``func`` with both pins at 0 and ``shift`` with both at 1, so capture timing with ``scan_mode`` high has not been checked.
 
@@ -424,22 +431,22 @@ Sign-off measures the block's static drop from its M9 pins, with all 21 straps o
      - 11.81 mV (1.69%)
      - 67.5%
    * - VSS, base
-     - 8.98 mV (1.28%)
+     - 8.95 mV (1.28%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.52 mV (1.22%)
-     - 48.7%
+     - 8.55 mV (1.22%)
+     - 48.8%
    * - VDD, clock raise
      - 5.85 mV (0.84%)
      - SALU 1 counter regfile (174.9, 18.0)
      - 11.65 mV (1.66%)
      - 66.6%
    * - VSS, clock raise
-     - 9.35 mV (1.34%)
+     - 9.32 mV (1.33%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.15 mV (1.16%)
-     - 46.6%
+     - 8.18 mV (1.17%)
+     - 46.7%
 
-The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
+The clock raise has the same grid and cells, and its drop is larger only because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
 
 Power on the workload
 ---------------------
@@ -456,26 +463,24 @@ Sign-off takes the power of the routed netlist with its parasitics at TT in the 
      - 82.27
      - 83.89
    * - Combinational logic
-     - 8.75
+     - 8.76
      - 8.94
    * - Sequential cells
      - 3.91
      - 4.00
    * - Clock tree
-     - 2.92
-     - 2.99
+     - 2.94
+     - 3.01
    * - Total
-     - 97.85
-     - 99.81
+     - 97.88
+     - 99.84
 
-Leakage is 1.51 mW of the total, and the run uses 1,091.1 nJ. The clock raise runs the same workload at 0.8889 ns (10,996.3 ns, 1,097.6 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W.
+Leakage is 1.52 mW of the total in both revisions, since they have the same cells. The base run uses 1,091.4 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.9 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both revisions from their routed databases, the base into ``build/handoff/base`` and the clock raise into ``build/handoff/raise``. Each revision's views need its sign-off's extraction, so they are written after its sign-off. ``make handoff-check`` then reads every view back, the LEF, Liberty, netlist, SDC and SPEF with OpenROAD and the GDS with KLayout, and writes what it read to ``readback.txt`` beside the views. Any view that cannot be read fails the target.
-
-Both targets ran on the two revisions described here (record "Clock raise by timing ECO", section Hand-off views), and every view read back with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +515,28 @@ Both targets ran on the two revisions described here (record "Clock raise by tim
      - What judged each revision, with its limits. Both are kept in the repository rather than copied into ``build/handoff``
 
 The Liberty views are written from each revision's implementation constraints, which leave ``scan_en`` and ``scan_mode`` free as the flow times them. They do not model the shift mode.
+
+Read-back
+---------
+
+``make handoff`` and ``make handoff-check`` ran on both revisions of the run at d3e91f6, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell) as it should. The read-back of each revision found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back
+   * - LEF
+     - block ``mau``, 226.422 x 174.960 um, 1,182 pins (2 clock, 1,178 signal, 1 power, 1 ground), 15 obstruction shapes
+   * - Liberty, SS and FF
+     - one cell, 1,182 pins, 591 setup and 591 hold arcs, ``clk`` and ``ring_clk`` as clock pins
+   * - Netlist
+     - 81,011 instances, 82,311 nets, 1,180 ports
+   * - SDC
+     - ``func`` at 925.9 ps in the base and 888.9 ps in the clock raise, ``ring_clk`` at 5,000 ps, ``shift`` at 10,000 ps on both clocks
+   * - SPEF
+     - 442 drivers unannotated and none partly, at each corner, as OpenROAD reports it. Sign-off's own check of the same extraction found every loaded net annotated (0 of 82,303)
+   * - GDS
+     - top cell ``mau`` of 161 cells, bounding box (0, 0) to (226.422, 174.960) um, 42 layers
+
+Apart from the ``func`` SDC, the two revisions' views are the same. The LEF and netlist are identical files, the GDS and SPEF files differ only in their time stamps, and the SS and FF Liberty files differ in two clock-tree values in the fifth decimal of a ps.

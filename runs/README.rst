@@ -247,3 +247,23 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; drc, lvs and routing pass
      - 9,490
      - `Clock leaves and the scan-input hold margin <2026-12-21-clock-leaves.rst>`_
+   * - leaf buffers also by distance; make signoff from an empty build folder, both revisions
+     - d3e91f6 (flow of 90141fd)
+     - GDS of both revisions, whole sign-off of each (SIGNOFF FAIL only on the clock slew rows that nothing failed under), own targets, hand-off views, then --record and --release runs
+     - +12.8 at global route, +49.3 extracted; +13.4 at 888.9 ps in the clock raise, which needed no swap
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 9,491
+     - `Release 1.0 <2026-12-21-release.rst>`_
+   * - clock raise round 2 with the incremental route, wider margins, on the routed base of a837046
+     - 1bffc63
+     - round 2 routed and checked against the base, GDS, whole sign-off of a scratch copy of the mau_eco configuration
+     - +14.4 at 888.9 ps (sign-off, SS)
+     - 0
+     - +13.8 (sign-off, FF)
+     - not measured
+     - 0 router violations; 0 untouched nets changed
+     - 9,497
+     - `Release 1.0 <2026-12-21-release.rst>`_

@@ -84,3 +84,4 @@ The folders hold inputs written by hand, each made so that one check must fail o
 | `floorplan` | `scripts/check_floorplan.tcl` (`make check-floorplan-bad`) | settings that let signals reach M9, and a database with two ring address bits swapped |
 | `targets` | the own target scripts (`make targets-bad`) | databases changed by script so that each target misses |
 | `handoff` | the hand-off read-back (`make handoff-check-bad`) | an abstract cut off halfway, and a GDS without its top cell |
+| `eco` | the ECO wire check `flow/eco_route_check.tcl` (`make raise-route-check-bad`, part of `make targets-bad`) | round 1's database with one untouched net's patches dropped and one resized buffer's output net left without a wire |
