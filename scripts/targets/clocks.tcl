@@ -229,9 +229,9 @@ foreach clock {clk ring_clk} {
   }
   lassign [spread $register_arrivals] low mean high
   target clock_register_arrival_${clock}_$corner [format %.1f/%.1f/%.1fps $low $mean $high] - REPORT \
-    "min/mean/max insertion delay over [llength $register_arrivals] flip-flop clock pins, $source"
+    "min/mean/max insertion delay over [llength $register_arrivals] register clock pins, macros included, $source"
   target clock_register_skew_${clock}_$corner [format %.1fps [expr {$high - $low}]] - REPORT \
-    "latest less earliest flip-flop arrival"
+    "latest less earliest register arrival, macros included"
 
   set macro_arrivals {}
   foreach inst [$block getInsts] {
