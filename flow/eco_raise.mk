@@ -11,11 +11,13 @@ RAISE_THREADS = $(FLOW_THREADS)
 RAISE_ORFS = $(ORFS_LAYOUT) FLOW_VARIANT=$(RAISE_VARIANT) NUM_CORES=$(RAISE_THREADS)
 RAISE_CONSTRAINTS = eco/func.sdc eco/flow.sdc $(CONSTRAINT_FILES)
 
-# Setup repair aims a little above zero, since sign-off extracts the wires afresh, and
-# hold repair 2 ps above the SDC's 10 ps hold uncertainty. Round 1 may take SLVT to 26%
-# of the cells, which leaves two points of the 28% cap to later rounds.
+# Setup repair aims a little above zero, since sign-off extracts the wires afresh.
+# Hold repair aims 18 ps above the SDC's 10 ps hold uncertainty, because the chip's flat
+# timing can read hold inside a block several ps worse than the block alone, and the
+# base left only +3.7 ps at FF. Round 1 may take SLVT to 26% of the cells, which leaves
+# two points of the 28% cap to later rounds.
 RAISE_SETUP_MARGIN = 5
-RAISE_HOLD_MARGIN = 2
+RAISE_HOLD_MARGIN = 18
 RAISE_SLVT_SHARE = 26
 
 .PHONY: raise raise-round1 raise-round2 raise-route-check-bad
@@ -70,11 +72,7 @@ raise-route-check-bad: $(RAISE_RESULTS)/raise_1_vt.odb
 # The last round's database and SDC as the variant's fill stage, then the flow's own
 # final report (extraction, netlist, SPEF) and GDS. The synthesized netlist is the
 # base's, since no round changes the function.
-#
-# The revision is built from round 1 alone, because setup and hold already pass at
-# 1.125 GHz after it and round 2 would find nothing within its margins. Round 2 runs
-# with make raise-round2.
-RAISE_LAST = raise_1_vt
+RAISE_LAST = raise_2_size
 
 $(RAISE_RESULTS)/6_1_fill.odb: $(RAISE_RESULTS)/$(RAISE_LAST).odb
 	cp $(RAISE_RESULTS)/$(RAISE_LAST).sdc $(RAISE_RESULTS)/6_1_fill.sdc
