@@ -8,7 +8,7 @@ The figures on this page come from one ``make signoff`` from an empty build fold
 
 The base is signed off. The sign-off in that run ended ``SIGNOFF FAIL`` only because the pending list at d3e91f6 kept a row for register clock slew, which now passes (26.3 ps worst at TT against 60 ps), and sign-off fails a pending row that has nothing left under it. With the row removed, ``signoff run --record`` and ``--release`` on the same databases at commit dfb7c1c ended ``SIGNOFF PASS``. Release 1.0 (tag ``v1.0``) carries these figures. The project's own targets of both revisions (cell count, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed.
 
-Round 1 of the clock raise's ECO (Vt swaps) found setup and hold met at 888.9 ps and swapped no cell, so the clock raise's database equals the base's byte for byte. Every cell and wire is the base's, and so are the pins, the clock tree and the scan chains. Round 2 (sizes and buffers) is not part of the build. The clock raise is open only on sign-off's frozen check and passes every other check that applies. That check stops with an error when a database equals its start, as this one does, so it stays in the pending list as a tool row, with the project's own ECO budget check (no instance moved, added or removed) in its place. Its ``--record`` run at dfb7c1c ended ``SIGNOFF OPEN`` on that row alone. Where the two revisions share a figure, it is given once.
+Round 1 of the clock raise's ECO (Vt swaps) found setup and hold met at 888.9 ps and swapped no cell, so the clock raise's database equals the base's byte for byte. Every cell and wire is the base's, and so are the pins, the clock tree and the scan chains. Round 2 (sizes and buffers) is not part of release 1.0's build. The clock raise is open only on sign-off's frozen check and passes every other check that applies. That check stops with an error when a database equals its start, as this one does, so it stays in the pending list as a tool row, with the project's own ECO budget check (no instance moved, added or removed) in its place. Its ``--record`` run at dfb7c1c ended ``SIGNOFF OPEN`` on that row alone. Where the two revisions share a figure, it is given once. Since release 1.0 the repository builds the clock raise with round 2 as well, which adds 70 hold buffers and takes its hold slack at FF from +3.7 to +15.0 ps (run record "Release 1.0", section Round 2 in the clock raise, after the tag). This page moves to that revision's figures once it has been built from an empty build folder.
 
 Outline and pins
 ================

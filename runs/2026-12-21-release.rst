@@ -172,9 +172,64 @@ The route took as long as a full detailed route at 14 threads, because the route
 
 The clock raise is still built from round 1 alone, since round 2 finds nothing to repair within its margins at d3e91f6.
 
+Round 2 in the clock raise, after the tag
+========================================
+
+The base leaves +3.7 ps of hold at FF, and the chip times the block flat, where hold inside a block can read a few ps worse than the block alone. Commit 753b130 therefore builds the clock raise from round 2 as well, with a hold margin of 18 ps over the SDC's 10 ps uncertainty. Round 1 is unchanged.
+
+The trial ran ``make raise-round2`` with that margin at 8 threads on a copy of the d3e91f6 base and its round 1 result, then the raise's final report and GDS, in a scratch build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1 alone (release 1.0)
+     - Rounds 1 and 2
+   * - cells added, resized, Vt-swapped, moved
+     - none
+     - 70 hold buffers, 0, 0, 0
+   * - nets routed again
+     - none
+     - 137 (145 without a wire at the route, one-pin nets included); 10 untouched nets given back their wires
+   * - detailed route
+     -
+     - 8 min at 8 threads, 0 violations, 15.0 GB peak
+   * - wire check
+     -
+     - 82,311 nets compared, 0 untouched nets with other wires; patches 138,493 in the base, 138,555 after
+   * - setup at SS, 888.9 ps (sign-off)
+     - +13.4 ps
+     - +13.4 ps
+   * - hold at FF (sign-off)
+     - +3.7 ps
+     - +15.0 ps, now on ``data_s0[491]`` to ``data_s0[399]``
+   * - placed cells, cell area
+     - 81,000, 9,490.6 um2
+     - 81,070, 9,497.7 um2 (0.08% added)
+   * - own ECO budget
+     - 0.00% area, 0 moved
+     - 0.08% area, 0 of 81,011 moved, 70 added, 0.40% SLVT
+   * - frozen
+     - stops: the database equals the base's
+     - passes, 6 of 6 items
+
+A sign-off of the trial's database with a scratch copy of the ``mau_eco`` configuration ended ``SIGNOFF PASS`` with 29 checks. With the frozen row no longer needed, commit 753b130 empties ``signoff/pending``. On a build folder that holds the d3e91f6 base and the trial's clock raise, from the repository at 753b130, the raise's own targets passed, and the sign-off runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock raise with round 2
+   * - ``--record``, ``-j 6``
+     - ``SIGNOFF PASS``, 29 checks passed
+   * - ``--release``, ``-j 6``
+     - ``SIGNOFF PASS``, 30 checks passed
+
+``make handoff-raise`` and ``make handoff-check-raise``, given the record run's parasitics, wrote and read back its views (81,081 instances in the netlist, 70 more than the base's). This revision has not been through ``make signoff`` from an empty build folder. Its round 2 ran in the trial's own worktree with the margin given on make's command line, from scripts that equal those of 753b130.
+
 Not run or not checked
 ======================
 
-* The base's own ECO stage (``make eco``, ``flow/eco_repair.tcl``) uses the same route and check, but was not run after the change.
-* Round 2 was not run on the d3e91f6 build, only on the a837046 base.
+* The base's own ECO stage (``make eco``, ``flow/eco_repair.tcl``) uses the same route and check. One trial on the d3e91f6 base with a 60 ps setup margin added 881 cells and left 1,778 nets to route, and was stopped in its detailed route at 23 GB, to keep memory for a sign-off run beside it. The stage has not finished since the change.
+* The first attempt at the round 2 trial on the d3e91f6 base was killed by the kernel for lack of memory during its route, with two sign-off runs beside it. The second ran alone beside one.
 * The route test shares the machine with other runs, so its time is a rough figure.

@@ -267,3 +267,13 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 0 untouched nets changed
      - 9,497
      - `Release 1.0 <2026-12-21-release.rst>`_
+   * - clock raise from rounds 1 and 2, 18 ps hold margin, on the base of d3e91f6
+     - 753b130 (round 2 run in a scratch build folder with the same scripts)
+     - round 2 routed and checked against the base, GDS, scratch sign-off (SIGNOFF PASS), own raise targets, then --record and --release from the repository
+     - +13.4 at 888.9 ps (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - not measured
+     - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
+     - 9,498
+     - `Release 1.0 <2026-12-21-release.rst>`_

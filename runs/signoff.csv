@@ -20,16 +20,16 @@ mau_eco,bench_latency_cycles,7
 mau_eco,bench_vector_rate_pct,100
 mau_eco,bench_window_end_ns,10117
 mau_eco,bench_window_start_ns,8215
-mau_eco,cell_area_um2,9490.6
+mau_eco,cell_area_um2,9497.75
 mau_eco,core_area_um2,38752.5
 mau_eco,die_area_um2,39614.8
 mau_eco,excepted_endpoints,462
 mau_eco,exceptions,12
-mau_eco,hold_slack_ns,0.003698
+mau_eco,hold_slack_ns,0.015001
 mau_eco,max_delays_ns,15.8889
 mau_eco,period_ns,0.8889
-mau_eco,power_mw,99.8403
-mau_eco,setup_slack_ns,0.013369
+mau_eco,power_mw,99.8437
+mau_eco,setup_slack_ns,0.013366
 mau_eco,synth_cells,66484
 mau_eco,timed_endpoints,29688
-mau_eco,wire_length_um,722235
+mau_eco,wire_length_um,722406

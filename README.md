@@ -31,16 +31,18 @@ The base signs off: its `--record` run ended `SIGNOFF PASS` with 28 checks passe
 | Function on the layout | | equiv, rtl, gatesim, crossings, structure and mutants pass; the scan shift simulation (16 of 16 chains, 6,469 flip-flops) passes | equiv, rtl, gatesim and mutants pass; frozen stops on a database equal to the base's | sign-off, own `scan_sim.sh` |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (release run, 29 checks). Own targets: `PASS`, no target missed; xcheck, targets-bad and the hand-off read-back pass | `SIGNOFF OPEN` in the record run: 28 checks pass, frozen stops, since the database equals the base's byte for byte (a `tool:` row in `signoff/pending`); the release run ends `SIGNOFF FAIL` on frozen alone, 29 checks pass | sign-off, `scripts/targets/verdict.sh` |
 
+Since release 1.0, commit 753b130 builds the clock raise from round 2 as well: hold buffers aimed 18 ps above the hold uncertainty, because the base leaves +3.7 ps at FF and the chip's flat timing can read hold inside a block a few ps worse, with the incremental route that keeps every untouched wire. On the d3e91f6 base it added 70 buffers (0.08% of cell area) and moved no cell, and took hold at FF to +15.0 ps with setup at +13.4 ps. Its database now differs from the base's, so `frozen` runs and passes, and `signoff/pending` is empty. From the repository at 753b130, on a build folder holding the d3e91f6 base and this clock raise, the raise's `--record` run ended `SIGNOFF PASS` with 29 checks passed and its `--release` run `SIGNOFF PASS` with 30 (record "Release 1.0", section Round 2 in the clock raise, after the tag). This revision has not yet been through `make signoff` from an empty build folder.
+
 The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config.mk`); no RTL change has been made since. The plan's estimate of 50,000 cells was corrected to the measured size of the first routed run (74,835 cells routed, at the smallest allowed slot count); the block may grow by 10% over it.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the design review table (R1 to R23, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees (review R20), setup, hold, slew, capacitance, clock slew, port skew, IR drop and the cell count on the routed base, the clock raise to 1.125 GHz within its ECO budget (the base itself meets 888.9 ps, so round 1 changed nothing), an incremental route for the raise's round 2 that keeps every untouched wire (review R19), the ring pins in bit order, hand-off views of both revisions with their read-back (`make handoff handoff-check`), and the integration notes.
+Closed: the specification and interface, the design review table (R1 to R23, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees (review R20), setup, hold, slew, capacitance, clock slew, port skew, IR drop and the cell count on the routed base, the clock raise to 1.125 GHz within its ECO budget (the base itself meets 888.9 ps; since release 1.0 round 2 adds hold margin), an incremental route for ECO rounds that keeps every untouched wire (review R19), the ring pins in bit order, hand-off views of both revisions with their read-back (`make handoff handoff-check`), and the integration notes.
 
 Open:
-- The clock raise's frozen check stops with an error when the revision's database equals the base's, as it does here. It stands in `signoff/pending` as a `tool:` row, with the own `eco_budget.tcl` (nothing moved, added or removed) in its place.
-- Round 2 of the clock raise now routes incrementally and was tested on the routed base of a837046 with wider margins (62 cells added, 174 nets routed again, no untouched net changed, sign-off's routing, drc, lvs and frozen passed on it). It is not part of the build, since round 1 already meets the raised clock. The base's ECO stage (`make eco`) uses the same route but has not been run since.
-- The worst hold slack at FF is +3.7 ps, on a scan hop into `valid_s0`. Flat timing at the chip level can read hold inside a block a few ps worse than the block alone, which the integration notes point out.
+- `make signoff` from an empty build folder at 753b130 or later, with the clock raise built from round 2, and release 1.1 from it.
+- The base's ECO stage (`make eco`) uses the incremental route too, but has not finished a run since the change.
+- The base's worst hold slack at FF is +3.7 ps, on a scan hop into `valid_s0`. The base is frozen as release 1.0 shipped it, so the integration notes ask the chip team to time hold across the block.
 - One mutant survives in every draw: a regfile read enable stuck high, which changes only power, so no port can show it.
 
 ## Using it
