@@ -94,11 +94,12 @@ RAISE_SIGNOFF_CONFIG = signoff/mau_eco.toml
 raise-signoff: $(RAISE_GDS)
 	signoff run $(RAISE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mau_eco
 
-# Own targets of the clock raise: the ECO budget against the base, and port-register
-# skew under the raised clock's constraints. They run ahead of the base's targets, and
-# one verdict over the pending list judges both (targets.mk), so this file is included
-# after that one.
-TARGET_NAMES += raise_budget raise_clocks_slow raise_clocks_fast
+# Own targets of the clock raise: the ECO budget against the base, port-register skew
+# under the raised clock's constraints, and the scan shift simulation of its netlist,
+# since round 2 puts buffers between the flip-flops of the chains. They run ahead of
+# the base's targets, and one verdict over the pending list judges both (targets.mk),
+# so this file is included after that one.
+TARGET_NAMES += raise_budget raise_clocks_slow raise_clocks_fast raise_scan
 
 targets: raise-targets
 targets-bad: raise-targets-bad raise-route-check-bad
@@ -115,6 +116,8 @@ raise-targets: $(RAISE_GDS)
 	  SDC=eco/func.sdc KEY_PREFIX=raise_ SPEF=$(TARGETS_OUT)/raise_clocks_slow.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
 	$(call run_target,raise_clocks_fast,$(TARGETS_ENV) ODB=$(RAISE_ODB) CORNER=fast PARASITICS=$(TARGETS_PARASITICS) \
 	  SDC=eco/func.sdc KEY_PREFIX=raise_ SPEF=$(TARGETS_OUT)/raise_clocks_fast.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
+	$(call run_target,raise_scan,$(TARGETS_ENV) ODB=$(RAISE_ODB) CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_OUT)/raise_scan \
+	  KEY_PREFIX=raise_ THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh) \
 	exit $$failed
 
 # Each script must fail on its bad input, with the failure that the input was made for.

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a database's netlist in Verilator
 # Usage: ODB=final.odb CHAINS=scan_chains.txt WORK=build/targets/scan scripts/targets/scan_sim.sh
+# KEY_PREFIX names the target of another stepping (raise_scan_shift).
 set -uo pipefail
+KEY_PREFIX=${KEY_PREFIX:-}
 cd "$(dirname "$0")/../.."
 
 fail() {
     echo "ERROR scan: $1"
-    echo "TARGET scan_shift none all MISS $1"
+    echo "TARGET ${KEY_PREFIX}scan_shift none all MISS $1"
     exit 1
 }
 
@@ -74,8 +76,8 @@ fi
 [ "$chains" -eq "$total" ] || fail "$chains chain lines for $total chains"
 timing="build $((built - start)) s, run $((done_time - built)) s"
 if [ "$status" = PASS ] && [ "$clean" -eq "$total" ]; then
-    echo "TARGET scan_shift $clean/$total all PASS $flops flops shifted at 10 ns with scan_mode and scan_en at 1 ($timing)"
+    echo "TARGET ${KEY_PREFIX}scan_shift $clean/$total all PASS $flops flops shifted at 10 ns with scan_mode and scan_en at 1 ($timing)"
 else
-    echo "TARGET scan_shift $clean/$total all MISS $((total - clean)) chains shift wrongly, see $WORK/sim.log ($timing)"
+    echo "TARGET ${KEY_PREFIX}scan_shift $clean/$total all MISS $((total - clean)) chains shift wrongly, see $WORK/sim.log ($timing)"
     exit 1
 fi
