@@ -31,14 +31,22 @@ ECO_ENV = ECO_SOURCE=$(abspath $(ECO_SOURCE_RESULTS)) ECO_SDC=$(abspath $(ECO_SD
 
 .PHONY: eco
 
+# Repair and legalization, then the route of the changed nets in a session of its own.
 # Every net that the repair left alone must keep the base's wire.
-$(ECO_FILL_ODB): $(FINAL_ODB) flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route_check.tcl flow/eco.mk
+ECO_PLACED = $(ECO_RESULTS)/6_0_eco_placed
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)
+
+$(ECO_PLACED).odb: $(FINAL_ODB) flow/eco_repair.tcl flow/eco_route.tcl flow/hold_cells.tcl flow/eco.mk
 	$(ECO_ENV) $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	  run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
-	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl \
-	  > $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)/6_0_eco_wires.log 2>&1 \
-	  || { grep '^WIRES\|^ERROR' $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)/6_0_eco_wires.log; \
-	       mv $@ $(@:.odb=_rejected.odb); exit 1; }
+
+$(ECO_FILL_ODB): $(ECO_PLACED).odb flow/eco_route.tcl flow/eco_route_run.tcl flow/eco_route_check.tcl
+	ECO_ROUTE_IN=$(abspath $(ECO_PLACED)) ECO_ROUTE_OUT=$(abspath $(@:.odb=)) \
+	  $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
+	  run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(ECO_LOGS)/6_0_eco_wires.log 2>&1 \
+	  || { grep '^WIRES\|^ERROR' $(ECO_LOGS)/6_0_eco_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
+	grep '^WIRES' $(ECO_LOGS)/6_0_eco_wires.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_ODB): $(ECO_FILL_ODB) flow/layer_rc.tcl

@@ -1,4 +1,6 @@
 # Timing ECO on the routed block: only changed cells move, and only their nets are routed again
+# The detailed route runs in a session of its own (flow/eco_route_run.tcl), so that this
+# session's timing data does not add to the router's memory.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -95,6 +97,7 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(FLOW_DIR)/hold_cells.tcl
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -104,6 +107,7 @@ log_cmd global_route -start_incremental -infinite_cap
 # Port buffers
 # An input port that meets logic without a buffer between gets one beside the port.
 # Scan inputs joined to their chains after the floorplan's port buffering had none.
+# Hold repair put delay cells (HB*) right behind most inputs, and those count as buffers.
 set clock_ports {clk ring_clk}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -113,8 +117,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
+  if {[llength $iterms] == 1} {
+    set lib_cell [lindex [get_lib_cells -quiet */[[[[lindex $iterms 0] getInst] getMaster] getName]] 0]
+    if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+      continue
+    }
   }
   set box [$bterm getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
@@ -263,62 +270,15 @@ puts "ECO cells added by master: $added_masters"
 log_cmd global_route -end_incremental -infinite_cap -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing of the nets without a wire, with every other net held as it is
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-eco_detailed_route $route_args
-set route_runs 1
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_placed.sdc
 
-if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1]} {
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    eco_detailed_route $route_args
-    incr route_runs
-    incr antenna_rounds
-  }
-}
-
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  error "eco_repair.tcl: $violations routing violations remain after the detailed route"
-}
-if {![design_is_routed]} {
-  error "eco_repair.tcl: the design has unrouted nets after the detailed route"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Figures after routing, from an extraction of the written database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
-set figures_after [timing_figures]
-
-puts "ECO summary ([expr {([clock seconds] - $start_time) / 60}] minutes,\
-  $route_runs detailed routes):"
+puts "ECO summary ([expr {([clock seconds] - $start_time) / 60}] minutes):"
 puts "  cells added $added, removed $removed, resized $resized, Vt-swapped $swapped,\
-  moved $moved; nets routed again [dict size $reroute], port buffers $port_buffers"
-puts [format "  %-16s %12s %12s %12s" figure before repaired routed]
+  moved $moved; nets to route again [dict size $reroute], port buffers $port_buffers"
+puts [format "  %-16s %12s %12s" figure before repaired]
 dict for {name value} $figures_before {
-  puts [format "  %-16s %12s %12s %12s" $name $value \
-    [dict get $figures_repaired $name] [dict get $figures_after $name]]
+  puts [format "  %-16s %12s %12s" $name $value [dict get $figures_repaired $name]]
 }
 puts "  The first column reads the start's parasitics, the second those on unchanged nets\
-  with estimates on new ones, the third this extraction at both corners."
-
+  with estimates on new ones."
