@@ -137,7 +137,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
      - The ECO stage stripped every signal wire and routed the block again. Every untouched net's parasitics changed, and the clock raise's frozen check could not pass that way.
      - medium
      - ``flow/eco_route.tcl`` holds every routed signal net as special wiring of the same net while the detailed router runs, so the router routes only the nets without a wire and leaves the others' shapes as they are. Untouched nets whose wire the resizer dropped get it back from the input database. ``flow/eco_route_check.tcl`` then requires every untouched net's wire, patches included, to equal the base's. Round 2 of the clock raise and the ECO stage both use them.
-     - Record "Release 1.0": round 2 on the routed base of a837046, run with wider margins to give it work, added 62 cells and resized 18; 174 nets were routed again in 24 minutes with no violation, and the wire check found no untouched net changed (138,090 patches in the base, 138,150 after). The earlier route had rewritten every net and left 1,185 patches. On the base of d3e91f6, round 2 with an 18 ps hold margin added 70 buffers, routed 137 nets in 8 minutes and changed no untouched wire, and the clock raise built from it passed sign-off, frozen included. The ECO stage has not finished a run since the change. Passes.
+     - Record "Release 1.0": round 2 on the routed base of a837046, run with wider margins to give it work, added 62 cells and resized 18; 174 nets were routed again in 24 minutes with no violation, and the wire check found no untouched net changed (138,090 patches in the base, 138,150 after). The earlier route had rewritten every net and left 1,185 patches. On the base of d3e91f6, round 2 with an 18 ps hold margin added 70 buffers, routed 137 nets in 8 minutes and changed no untouched wire, and the clock raise built from it passed sign-off, frozen included, also from an empty build folder (record "Release 1.1"). The base's ECO stage, now routing in a session of its own as round 2 does, added 284 delay cells to the same base, routed 558 nets in 13 minutes and changed no untouched wire (record "Release 1.1"). Passes.
    * - R20
      - The register part of ``clk`` (50 flip-flops without a clock gate, spread over the core) and the configuration gate's tree (147) missed the 60 ps clock slew limit at TT on long leaves, up to 110.3 ps at ``valid_s0``. The tree builder clusters sinks only from 200 sinks up, a constant that no option moves, and hangs smaller nets on H-tree leaves that follow the dense groups, so an outlying register can sit 78 um from its leaf buffer.
      - medium

@@ -4,11 +4,11 @@ Jacana-MAU Integration Notes
 
 Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base. Its ECO may change only cell sizes, Vt and buffers.
 
-The figures on this page come from one ``make signoff`` from an empty build folder at commit d3e91f6, whose design, constraints and flow are those of commit 90141fd (run record "Release 1.0"). That run built both revisions to GDS and ran sign-off on each. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
+The figures on this page come from one ``make signoff`` from an empty build folder at commit a49ed17 (run record "Release 1.1"). That run built both revisions to GDS and ran sign-off on each. The design, constraints and flow of the base are those of commit 90141fd, so the base is the one that release 1.0 shipped. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
-The base is signed off. The sign-off in that run ended ``SIGNOFF FAIL`` only because the pending list at d3e91f6 kept a row for register clock slew, which now passes (26.3 ps worst at TT against 60 ps), and sign-off fails a pending row that has nothing left under it. With the row removed, ``signoff run --record`` and ``--release`` on the same databases at commit dfb7c1c ended ``SIGNOFF PASS``. Release 1.0 (tag ``v1.0``) carries these figures. The project's own targets of both revisions (cell count, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed.
+Both revisions are signed off. ``signoff run --record`` and ``--release`` on each revision's databases from that build ended ``SIGNOFF PASS``, and release 1.1 (tag ``v1.1``) carries these figures. The project's own targets of both revisions (cell count, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed.
 
-Round 1 of the clock raise's ECO (Vt swaps) found setup and hold met at 888.9 ps and swapped no cell, so the clock raise's database equals the base's byte for byte. Every cell and wire is the base's, and so are the pins, the clock tree and the scan chains. Round 2 (sizes and buffers) is not part of release 1.0's build. The clock raise is open only on sign-off's frozen check and passes every other check that applies. That check stops with an error when a database equals its start, as this one does, so it stays in the pending list as a tool row, with the project's own ECO budget check (no instance moved, added or removed) in its place. Its ``--record`` run at dfb7c1c ended ``SIGNOFF OPEN`` on that row alone. Where the two revisions share a figure, it is given once. Since release 1.0 the repository builds the clock raise with round 2 as well, which adds 70 hold buffers and takes its hold slack at FF from +3.7 to +15.0 ps (run record "Release 1.0", section Round 2 in the clock raise, after the tag). This page moves to that revision's figures once it has been built from an empty build folder.
+The clock raise is the base after two ECO rounds. Round 1 (Vt swaps) found setup met at 888.9 ps and swapped no cell. Round 2 added 70 delay cells (``HB4xp67``) for a hold slack of 18 ps, and moved no cell of the base. Only the 137 nets on those buffers were routed again, and every other wire is the base's. The pins, power grid, clock tree and scan chains are therefore the base's. Where the two revisions share a figure, it is given once.
 
 Outline and pins
 ================
@@ -174,7 +174,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The two revisions share one database, and sign-off and ``clocks.tcl`` read the same arrivals on each, so the table holds for both.
+The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The clock raise has the base's tree, and its delay cells load no clock net, so the table holds for both revisions. Sign-off's means differ between them by 0.1 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,25 @@ The registers at the ports are close to the mean. Sign-off puts the 1,047 port r
 Slack and hold margin
 ---------------------
 
-Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +49.3 ps of slack in the base and +13.4 ps in the clock raise, in both worst into the write data of SALU 0's counter regfile. Hold does not depend on the period, so it is the same in both revisions, +27.4 ps at SS, +18.5 ps at TT and +3.7 ps at FF. The worst hold path is the scan hop from ``data_s2[47]`` into the scan input of ``valid_s0``, at +3.7 ps at FF in both modes. That margin is small. Flat timing at the chip level, with the chip's own clock tree, extraction and derating, can read hold inside a block a few ps worse than the block alone. The chip team should therefore time hold across the block with its views and parasitics (the netlist and SPEF under `Hand-off views`_) rather than take this figure as a guarantee.
+Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +49.3 ps of slack in the base and +13.4 ps in the clock raise, in both worst into the write data of SALU 0's counter regfile. The table gives the worst hold slack, which is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base (ps)
+     - Clock raise (ps)
+   * - SS
+     - +27.4
+     - +41.6
+   * - TT
+     - +18.5
+     - +25.6
+   * - FF
+     - +3.7
+     - +15.0
+
+In the base the worst hold path is the scan hop from ``data_s2[47]`` into the scan input of ``valid_s0``. That margin is small. Flat timing at the chip level, with the chip's own clock tree, extraction and derating, can read hold inside a block a few ps worse than the block alone. The clock raise's round 2 gave a delay cell to every path that the flow's extraction put below 18 ps of hold slack, and its worst path at FF is now a scan hop inside ``data_s0``. The chip team should time hold across the block with its views and parasitics (the netlist and SPEF under `Hand-off views`_), and with the base in particular should not take the block's figure as a guarantee.
 
 Port budgets
 ============
@@ -290,7 +308,7 @@ The core keeps processing vectors through a ring reset. A core reset (``rst_n``)
 Scan
 ====
 
-Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for the base (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all. The clock raise has the same chains, since its database is the base's.
+Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for the base (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all. The clock raise has the same chains, because round 2 changes no chain's order. Its delay cells only lengthen paths.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +418,7 @@ Every flip-flop is a scan flip-flop except the 12 stages of the block's six sync
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``rst_n`` and ``ring_rst_n`` high, and run ``clk`` and ``ring_clk`` at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so in test the reset pins act on the flip-flops directly. The clock gates take ``scan_en`` as their test enable, so the gated branches shift too. The scan flip-flop has only an inverting output, so each stage of a chain inverts. A bit at ``scan_in`` appears at ``scan_out`` after as many shifts as the chain has flip-flops, inverted when that number is odd, which the last column shows.
 
-The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,301.8 ps of setup slack at SS and 3.7 ps of hold slack at FF, on the same scan hop as the ``func`` mode, and both revisions read the same figures. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly.
+The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,301.8 ps of setup slack at SS in the base (5,301.7 ps in the clock raise), and the same hold slack as the ``func`` mode, on the same scan hops. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly, and ``make raise-targets`` on the same build did so on the clock raise's netlist.
 
 The flow sizes the tree of ``scan_en`` to some 6,500 pins by the design rules only, and sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode. The tester must therefore leave at least one shift cycle between a change of either pin and the next clock edge. Capture is not a separate mode. Sign-off times ``func`` with both pins at 0 and ``shift`` with both at 1, so capture timing with ``scan_mode`` high has not been checked.
 
@@ -446,7 +464,7 @@ Sign-off measures the block's static drop from its M9 pins, with all 21 straps o
      - 8.18 mV (1.17%)
      - 46.7%
 
-The clock raise has the same grid and cells, and its drop is larger only because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
+The clock raise has the same grid and 70 more buffers, and its drop is larger mainly because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
 
 Power on the workload
 ---------------------
@@ -475,7 +493,7 @@ Sign-off takes the power of the routed netlist with its parasitics at TT in the 
      - 97.88
      - 99.84
 
-Leakage is 1.52 mW of the total in both revisions, since they have the same cells. The base run uses 1,091.4 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.9 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
+Leakage is 1.52 mW of the total in both revisions, since the clock raise adds only 70 small buffers. The base run uses 1,091.4 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.9 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
 
 Hand-off views
 ==============
@@ -519,7 +537,7 @@ The Liberty views are written from each revision's implementation constraints, w
 Read-back
 ---------
 
-``make handoff`` and ``make handoff-check`` ran on both revisions of the run at d3e91f6, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell) as it should. The read-back of each revision found the following.
+``make handoff`` and ``make handoff-check`` ran on both revisions of the run at a49ed17, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell) as it should. The read-back of each revision found the following.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +549,19 @@ Read-back
    * - Liberty, SS and FF
      - one cell, 1,182 pins, 591 setup and 591 hold arcs, ``clk`` and ``ring_clk`` as clock pins
    * - Netlist
-     - 81,011 instances, 82,311 nets, 1,180 ports
+     - 81,011 instances and 82,311 nets in the base, 81,081 and 82,381 in the clock raise, 1,180 ports
    * - SDC
      - ``func`` at 925.9 ps in the base and 888.9 ps in the clock raise, ``ring_clk`` at 5,000 ps, ``shift`` at 10,000 ps on both clocks
    * - SPEF
-     - 442 drivers unannotated and none partly, at each corner, as OpenROAD reports it. Sign-off's own check of the same extraction found every loaded net annotated (0 of 82,303)
+     - 442 drivers unannotated and none partly, at each corner, as OpenROAD reports it. They are the tree builder's 434 dummy loads and eight clock-tree buffers, each with no load on its output (see `Known weaknesses`_). Sign-off's own check of the same extraction found every loaded net annotated (0 of 82,303 in the base)
    * - GDS
      - top cell ``mau`` of 161 cells, bounding box (0, 0) to (226.422, 174.960) um, 42 layers
 
-Apart from the ``func`` SDC, the two revisions' views are the same. The LEF and netlist are identical files, the GDS and SPEF files differ only in their time stamps, and the SS and FF Liberty files differ in two clock-tree values in the fifth decimal of a ps.
+The two revisions have the same abstract LEF, and their Liberty views give the same clock insertion delays to 0.1 ps. Their netlists, SPEF and GDS differ by the clock raise's 70 delay cells and the 137 nets on them.
+
+Known weaknesses
+================
+
+Eight clock-tree buffers drive nothing, in both revisions. The flow's leaf script moved every register of eight small leaves (five of ``u_control.u_table_engine.token_clk``, two of ``u_control.config_clk`` and one of ``clk_regs``) to new leaf buffers and left the old leaf buffers in place. They load the tree like one more sink each and use a little clock power, and they do nothing else. The base's scripts are frozen and an ECO round may not remove cells, so they stay.
+
+The base's worst hold slack at FF, +3.7 ps, is small for a block that the chip times flat (see `Slack and hold margin`_).

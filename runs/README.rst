@@ -277,3 +277,33 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
      - 9,498
      - `Release 1.0 <2026-12-21-release.rst>`_
+   * - clean build of both revisions, clock raise from rounds 1 and 2 (base)
+     - a49ed17
+     - GDS of both revisions, sign-off, own targets, hand-off views with read-back; --record and --release from the repository
+     - +49.3 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 9,491
+     - `Release 1.1 <2026-12-21-release-1-1.rst>`_
+   * - the same build, clock raise
+     - a49ed17
+     - as above; the sign-off inside make signoff was killed for memory, and the --record and --release runs stand in for it
+     - +13.4 at 888.9 ps (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
+     - 9,498
+     - `Release 1.1 <2026-12-21-release-1-1.rst>`_
+   * - base ECO stage, hold margin 20 ps, sign-off's parasitics, route in its own session
+     - 1a9a1bf
+     - repair, incremental route, GDS (flow variant eco); not signed off
+     - +26.5 (flow, extracted)
+     - 0
+     - +12.2 (flow, extracted)
+     - 0
+     - 0 router violations; 0 untouched nets changed
+     - 9,519
+     - `Release 1.1 <2026-12-21-release-1-1.rst>`_
