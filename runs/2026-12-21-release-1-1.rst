@@ -140,4 +140,4 @@ Commit 1a9a1bf finds buffers by their Liberty function, frees the delay cells fo
      -
      - 558 in 13 minutes, 0 violations; wire check PASS, 0 untouched nets changed
 
-The stage times hold with the flow's SDC, which leaves ``scan_en`` and ``scan_mode`` free, and there the base reads -2.4 ps at FF where sign-off, with both pins held by case analysis, reads +3.7 ps. Its hold margin of 20 ps over the uncertainty then buffers 272 endpoints, four times what round 2 of the clock raise buffered at 18 ps. The flow's own extraction after the route counts 2 slew violations. The result was not signed off, since no sign-off configuration names the variant, and it is not a deliverable. The base ships as release 1.0 built it.
+The stage times hold with the flow's SDC, which lets the scan inputs change 40 ps before the mean clock arrival (the specification's budget allows 0 ps) to keep those paths clear of the estimate's error. There the base reads -2.4 ps at FF, on the paths from ``scan_in[9]`` and one other scan input to their chain heads, where sign-off reads +3.7 ps on another path. With the stage's hold margin of 20 ps, hold repair buffered 272 endpoints, four times what round 2 of the clock raise buffered at 18 ps with the specification's budgets. The flow's own extraction after the route counts 2 slew violations. The result was not signed off, since no sign-off configuration names the variant, and it is not a deliverable. The base ships as release 1.0 built it.

@@ -39,7 +39,7 @@ Closed: the specification and interface, the design review table (R1 to R23, eac
 
 Open:
 - The base's worst hold slack at FF is +3.7 ps, on a scan hop into `valid_s0`. Flat timing at the chip level can read hold inside a block a few ps worse than the block alone. The base is frozen as release 1.0 shipped it, so the integration notes ask the chip team to time hold across the block. The clock raise has +15.0 ps.
-- The base's ECO stage (`make eco`) ran to GDS once on this base (record "Release 1.1"): 284 delay cells, none moved, 558 nets routed again and no untouched wire changed. It times hold with the flow's SDC, where the base reads -2.4 ps at FF, and its result is not signed off. The base ships as release 1.0 built it.
+- The base's ECO stage (`make eco`) ran to GDS once on this base (record "Release 1.1"): 284 delay cells, none moved, 558 nets routed again and no untouched wire changed. It times hold with the flow's SDC, whose scan inputs have 40 ps less hold budget than the specification's, and its result is not signed off. The base ships as release 1.0 built it.
 - Eight clock-tree buffers in the base drive nothing. The leaf script (`flow/clock_leaves.tcl`) moved every register of eight small leaves to new leaf buffers and kept the old leaf buffers. They cost area and clock power but no function. The base's scripts are frozen, and an ECO may not remove cells, so they stay in both revisions. These and the tree builder's 434 dummy loads are the 442 drivers that the SPEF read-back reports without parasitics.
 - One mutant survives in every draw: the SALU counter regfile's read enable stuck high. It changes only power, since no output uses the extra reads, and the bench may not look inside the design. Sign-off sets the same kind of change aside on a fakeram bank, but the register file's pins are not a fakeram's, so there it stays a survivor.
 
