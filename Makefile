@@ -46,13 +46,13 @@ ci-function:
 early: $(GLOBAL_PLACE_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GLOBAL_PLACE_ODB) --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off on both routed revisions, then the project's own checks: the four-state
+# Whole sign-off on both delivered revisions, then the project's own checks: the four-state
 # reset check, the targets that sign-off does not measure and the scan shift simulation,
 # and each script's failure on its bad input. Every part runs even when one before it
 # failed, and make fails if any did. SIGNOFF OPEN (every miss listed in signoff/pending)
 # counts as a pass here, SIGNOFF FAIL does not, and the same holds for the own targets:
 # a miss listed under its key in signoff/pending leaves them open, not failed.
-signoff: $(FINAL_GDS) $(RAISE_GDS)
+signoff: $(ECO_GDS) $(RAISE_GDS)
 	$(MAKE) signoff-only
 
 signoff-only:

@@ -5,8 +5,10 @@ if {![info exists ::sdc_mode] || $::sdc_mode ni {func shift}} {
 }
 
 # Clocks
+# A revision at another core clock (the clock raise) names its period and its vector
+# output budget in ::func_clk_period and ::func_output_delay before it reads func.sdc.
 if {$::sdc_mode eq "func"} {
-  set clk_period 925.9
+  set clk_period [expr {[info exists ::func_clk_period] ? $::func_clk_period : 925.9}]
   set ring_period 5000.0
   set ring_setup_uncertainty 150.0
 } else {
@@ -72,7 +74,12 @@ set ring_outputs [get_ports ring_out_*]
 
 set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period}] $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max [expr {0.38 * $clk_period}] $core_outputs
+if {$::sdc_mode eq "func" && [info exists ::func_output_delay]} {
+  set core_output_delay $::func_output_delay
+} else {
+  set core_output_delay [expr {0.38 * $clk_period}]
+}
+set_output_delay {*}$core_outside -max $core_output_delay $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 if {$::sdc_mode eq "func"} {
@@ -96,7 +103,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period}] [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max [expr {0.38 * $clk_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $core_output_delay [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]

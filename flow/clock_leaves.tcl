@@ -8,7 +8,8 @@
 # lies more than CLOCK_LEAF_LENGTH um from its leaf buffer, gets a buffer beside it,
 # shared with the other registers of its leaf within CLOCK_LEAF_REACH of it. Only leaf
 # nets (driven by a tree buffer, loading registers) are split; the trunks keep their
-# cells, and each new buffer's feed is chosen to keep every register's arrival.
+# cells, and each new buffer's feed is chosen to keep every register's arrival. A leaf
+# buffer left driving nothing is removed at once (leaf_remove_if_empty).
 
 # The flow sources this file inside a procedure, so the limits are global by name.
 set ::leaf_slew [expr {double($::env(CLOCK_LEAF_SLEW))}]
@@ -160,6 +161,52 @@ proc leaf_dummy_load {inst} {
   return 1
 }
 
+# A leaf buffer whose registers have all moved to new buffers, each fed from a net
+# above it, drives nothing but the tree builder's dummy loads, if any. It is removed
+# in the same step, with those loads and its output net, and so is each buffer above
+# it that is left driving nothing, up to a clock gate or the root. A buffer that still
+# feeds a new leaf buffer stays.
+set ::leaf_removed 0
+proc leaf_remove_if_empty {net} {
+  while {1} {
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {![leaf_dummy_load [$iterm getInst]] || [[[$iterm getInst] getMaster] isSequential]} {
+        return
+      }
+      lappend dummies [$iterm getInst]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
+    puts [format "clock leaves: %s emptied, buffer %s removed with %d dummy loads" \
+      [$net getName] [$buffer getName] [llength $dummies]]
+    # Through the timing network, so that the parasitics estimate drops them too
+    foreach dummy $dummies {
+      delete_instance [get_cells [$dummy getName]]
+    }
+    delete_instance [get_cells [$buffer getName]]
+    delete_net [get_nets [$net getName]]
+    incr ::leaf_removed
+    # The estimate marks the edited nets stale, and the next buffer insertion stops
+    # on stale parasitics (EST-0104) unless they are estimated again first.
+    estimate_parasitics -placement
+    if {$above eq "NULL"} {
+      return
+    }
+    set net $above
+  }
+}
+
 estimate_parasitics -placement
 set pins [leaf_register_pins $block]
 puts [format "clock leaves: %d register clock pins, worst slew %.1f ps, %d over %.1f ps (SS, estimate) or %.1f um from their leaf buffer" \
@@ -265,6 +312,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $added $net_name $n {*}$location [$best getName] $best_arrival $target $best_moved]
       incr added
     }
+    leaf_remove_if_empty $net
   }
   detailed_placement
   estimate_parasitics -placement
@@ -272,8 +320,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 set after_over [leaf_over $pins]
-puts [format "clock leaves: %d buffers added, worst slew %.1f ps, %d pins over %.1f ps (SS, estimate) or %.1f um from their leaf buffer" \
-  $added [leaf_worst $pins] $after_over $leaf_slew $leaf_length]
+puts [format "clock leaves: %d buffers added, %d emptied tree buffers removed, worst slew %.1f ps, %d pins over %.1f ps (SS, estimate) or %.1f um from their leaf buffer" \
+  $added $::leaf_removed [leaf_worst $pins] $after_over $leaf_slew $leaf_length]
 if {$after_over > 0} {
   utl::error FLW 933 "clock_leaves.tcl: $after_over register clock pins still over $leaf_slew ps or $leaf_length um after three passes"
 }

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block (eco_repair.tcl), written as the fill stage of the
 # flow variant 'eco', whose final report and GDS the flow builds as for the base run.
-# It runs at the detailed router's thread count, since it ends in a detailed route.
+# Its result is the delivered base. It runs at the detailed router's thread count,
+# since it ends in a detailed route.
 
 ECO_VARIANT = eco
 ECO_SOURCE_RESULTS = $(FLOW_RESULTS)
@@ -10,23 +11,35 @@ ECO_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_THREADS = $(DETAIL_ROUTE_THREADS)
 
-# Constraints and parasitics of the start. Sign-off's SPEF for each corner is read
-# when ECO_PARASITICS names its folder, and it must come from the same database.
-# Otherwise the flow's 6_final.spef serves both corners.
-ECO_SDC = $(ECO_SOURCE_RESULTS)/6_final.sdc
-ECO_PARASITICS =
+# Constraints and parasitics of the start: sign-off's budgets with the scan pins free
+# (flow/eco.sdc), on sign-off's own extraction of the routed base at SS and FF. With
+# ECO_PARASITICS empty, the flow's 6_final.spef serves both corners.
+ECO_SDC = flow/eco.sdc
+ECO_PARASITICS = $(SIGNOFF_OUT)/mau_routed/parasitics
+ECO_SPEF = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef)
+
+$(SIGNOFF_OUT)/mau_routed/parasitics/SS.spef: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -D stage=base -j $(SIGNOFF_THREADS) --only parasitics --out $(SIGNOFF_OUT)/mau_routed
+	test -s $(SIGNOFF_OUT)/mau_routed/parasitics/SS.spef
+	test -s $(SIGNOFF_OUT)/mau_routed/parasitics/FF.spef
 
 # Repair settings. ECO_REPAIRS names the repair steps (design for slew and
 # capacitance, setup, hold). The clock slew target is only reported. It is the 60 ps limit at
 # TT less 5%, because these wire-bound slews read about 5% higher at SS.
+# Hold repair aims at ECO_HOLD_MARGIN ps of hold slack in the block alone, so that the
+# block keeps hold when the chip times it flat beside its neighbours (make flat), with
+# room for the new nets, which are timed on estimates here.
 ECO_REPAIRS = design setup hold
 ECO_SETUP_MARGIN = 15
+ECO_SETUP_LOSS = 5
+ECO_HOLD_MARGIN = 15
 ECO_CLOCK_SLEW = 58
 ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 ECO_ENV = ECO_SOURCE=$(abspath $(ECO_SOURCE_RESULTS)) ECO_SDC=$(abspath $(ECO_SDC)) \
   ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) \
   ECO_REPAIRS="$(ECO_REPAIRS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+  ECO_SETUP_LOSS=$(ECO_SETUP_LOSS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
 .PHONY: eco
@@ -36,7 +49,8 @@ ECO_ENV = ECO_SOURCE=$(abspath $(ECO_SOURCE_RESULTS)) ECO_SDC=$(abspath $(ECO_SD
 ECO_PLACED = $(ECO_RESULTS)/6_0_eco_placed
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mau/$(ECO_VARIANT)
 
-$(ECO_PLACED).odb: $(FINAL_ODB) flow/eco_repair.tcl flow/eco_route.tcl flow/hold_cells.tcl flow/eco.mk
+$(ECO_PLACED).odb: $(FINAL_ODB) $(ECO_SPEF) $(ECO_SDC) $(CONSTRAINT_FILES) flow/eco_repair.tcl flow/eco_route.tcl \
+  flow/hold_cells.tcl flow/eco.mk
 	$(ECO_ENV) $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	  run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
 

@@ -1,4 +1,5 @@
-# Clock raise to 1.125 GHz: timing ECO rounds on a copy of the routed base database
+# Clock raise to 1.125 GHz: timing ECO rounds on a copy of the delivered base database,
+# the routed base after its ECO stage (flow/eco.mk)
 
 # Each round reads the database, parasitics and SDC that the round before it wrote,
 # under the stem raise_N_NAME in the results of the flow variant 'raise'.
@@ -22,11 +23,13 @@ RAISE_SLVT_SHARE = 26
 
 .PHONY: raise raise-round1 raise-round2 raise-route-check-bad
 
-# Copy of the routed base database with its parasitics
-$(RAISE_RESULTS)/raise_0_base.odb: $(FINAL_ODB)
+# Copy of the delivered base database with its parasitics
+RAISE_START = $(ECO_ODB)
+
+$(RAISE_RESULTS)/raise_0_base.odb: $(RAISE_START)
 	mkdir -p $(RAISE_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.spef $(RAISE_RESULTS)/raise_0_base.spef
-	cp $(FINAL_ODB) $@
+	cp $(ECO_RESULTS)/6_final.spef $(RAISE_RESULTS)/raise_0_base.spef
+	cp $(RAISE_START) $@
 
 # Round 1: Vt swaps by slack, no routing change, so the base parasitics still hold
 $(RAISE_RESULTS)/raise_1_vt.odb: $(RAISE_RESULTS)/raise_0_base.odb eco/round1_vt.tcl $(RAISE_CONSTRAINTS)
@@ -52,7 +55,7 @@ $(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_2_placed.odb flow/eco_
   flow/eco_route_check.tcl
 	ECO_ROUTE_IN=$(abspath $(RAISE_RESULTS))/raise_2_placed ECO_ROUTE_OUT=$(abspath $(RAISE_RESULTS))/raise_2_size \
 	  $(RAISE_ORFS) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=raise_2_route
-	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(RAISE_LOGS)/raise_2_wires.log 2>&1 \
+	BASE=$(RAISE_START) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(RAISE_LOGS)/raise_2_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(RAISE_LOGS)/raise_2_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(RAISE_LOGS)/raise_2_wires.log
 
@@ -62,9 +65,9 @@ raise-round2: $(RAISE_RESULTS)/raise_2_size.odb
 # dropped and one resized buffer's output net left without a wire.
 raise-route-check-bad: $(RAISE_RESULTS)/raise_1_vt.odb
 	mkdir -p $(TARGETS_BAD)
-	BASE=$(FINAL_ODB) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl \
+	BASE=$(RAISE_START) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl \
 	  > $(TARGETS_BAD)/raise_wires_make.log 2>&1
-	! BASE=$(FINAL_ODB) ODB=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) flow/eco_route_check.tcl \
+	! BASE=$(RAISE_START) ODB=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) flow/eco_route_check.tcl \
 	  > $(TARGETS_BAD)/raise_wires.log 2>&1
 	grep '^WIRES 1 untouched nets with other wires' $(TARGETS_BAD)/raise_wires.log
 	grep '^WIRES 1 touched nets without a wire' $(TARGETS_BAD)/raise_wires.log
@@ -110,7 +113,7 @@ raise-targets raise-targets-bad raise-route-check-bad: FLOW_THREADS = 4
 raise-targets: $(RAISE_GDS)
 	mkdir -p $(TARGETS_OUT)
 	@failed=0; \
-	$(call run_target,raise_budget,$(TARGETS_ENV) BASE=$(FINAL_ODB) ODB=$(RAISE_ODB) KEY_PREFIX=raise_ \
+	$(call run_target,raise_budget,$(TARGETS_ENV) BASE=$(RAISE_START) ODB=$(RAISE_ODB) KEY_PREFIX=raise_ \
 	  $(OPENROAD_BATCH) scripts/targets/eco_budget.tcl) \
 	$(call run_target,raise_clocks_slow,$(TARGETS_ENV) ODB=$(RAISE_ODB) CORNER=slow PARASITICS=$(TARGETS_PARASITICS) \
 	  SDC=eco/func.sdc KEY_PREFIX=raise_ SPEF=$(TARGETS_OUT)/raise_clocks_slow.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
@@ -118,6 +121,11 @@ raise-targets: $(RAISE_GDS)
 	  SDC=eco/func.sdc KEY_PREFIX=raise_ SPEF=$(TARGETS_OUT)/raise_clocks_fast.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
 	$(call run_target,raise_scan,$(TARGETS_ENV) ODB=$(RAISE_ODB) CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_OUT)/raise_scan \
 	  KEY_PREFIX=raise_ THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh) \
+	$(TARGETS_ENV) BASE=$(FINAL_ODB) ODB=$(RAISE_ODB) KEY_PREFIX=raise_total_ $(OPENROAD_BATCH) \
+	  scripts/targets/eco_budget.tcl > $(TARGETS_OUT)/raise_budget_total.log 2>&1; \
+	if [ $$? -gt 1 ] || grep -q '^ERROR' $(TARGETS_OUT)/raise_budget_total.log; then \
+	  echo "ERROR raise_budget_total: see $(TARGETS_OUT)/raise_budget_total.log"; failed=1; fi; \
+	grep '^TARGET' $(TARGETS_OUT)/raise_budget_total.log | sed 's/^TARGET/INFO over the routed base before its ECO stage:/'; \
 	exit $$failed
 
 # Each script must fail on its bad input, with the failure that the input was made for.
@@ -125,9 +133,9 @@ raise-targets-bad: $(RAISE_GDS)
 	mkdir -p $(TARGETS_BAD)
 
 # ECO budget: every cell SLVT, a tenth of them moved by a site, a buffer beside each
-	$(TARGETS_ENV) ODB=$(FINAL_ODB) BAD=$(TARGETS_BAD)/raise_budget.odb $(OPENROAD_BATCH) \
+	$(TARGETS_ENV) ODB=$(RAISE_START) BAD=$(TARGETS_BAD)/raise_budget.odb $(OPENROAD_BATCH) \
 	  tests/cases/targets/eco_budget_bad.tcl > $(TARGETS_BAD)/raise_budget_make.log 2>&1
-	! $(TARGETS_ENV) BASE=$(FINAL_ODB) ODB=$(TARGETS_BAD)/raise_budget.odb KEY_PREFIX=raise_ $(OPENROAD_BATCH) \
+	! $(TARGETS_ENV) BASE=$(RAISE_START) ODB=$(TARGETS_BAD)/raise_budget.odb KEY_PREFIX=raise_ $(OPENROAD_BATCH) \
 	  scripts/targets/eco_budget.tcl > $(TARGETS_BAD)/raise_budget.log 2>&1
 	grep -E '^TARGET raise_(cell_area_added|instances_moved|slvt_share) .* MISS' $(TARGETS_BAD)/raise_budget.log
 	test $$(grep -c -E '^TARGET raise_(cell_area_added|instances_moved|slvt_share) .* MISS' $(TARGETS_BAD)/raise_budget.log) -eq 3

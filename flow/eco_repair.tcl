@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start_time [clock seconds]
 
-# Constraints: the routed block's own, or those of a new target (ECO_SDC)
+# Constraints, with the clocks propagated through the built tree
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
@@ -149,8 +150,13 @@ if {"setup" in $::env(ECO_REPAIRS)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 }
+# Hold cells go only where setup keeps all but ECO_SETUP_LOSS ps of the start's worst
+# slack, so that the stage costs the block no more than that at SS.
 if {"hold" in $::env(ECO_REPAIRS)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set setup_floor [expr {max($::env(ECO_SETUP_MARGIN),
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] - $::env(ECO_SETUP_LOSS))}]
+  puts [format "ECO hold repair to %.1f ps, keeping %.1f ps of setup" $::env(ECO_HOLD_MARGIN) $setup_floor]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_floor -verbose
 }
 
 set figures_repaired [timing_figures]

@@ -1,9 +1,9 @@
 # The specification's targets that sign-off does not measure, on one routed database.
 # The flow builds the databases, so these targets rebuild nothing.
 
-TARGETS_ODB ?= $(FINAL_ODB)
-FLOORPLAN ?= $(dir $(TARGETS_ODB))2_floorplan.odb
-TARGETS_CHAINS ?= $(dir $(TARGETS_ODB))scan_chains.txt
+TARGETS_ODB ?= $(ECO_ODB)
+FLOORPLAN ?= $(FLOORPLAN_ODB)
+TARGETS_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 TARGETS_PARASITICS ?= extract
 TARGETS_OUT = build/targets
 TARGETS_BAD = $(TARGETS_OUT)/bad
@@ -44,13 +44,13 @@ TARGET_NAMES = cells clocks_slow clocks_fast scan
 targets-bad:
 	mkdir -p $(TARGETS_BAD)
 
-# cells: all SLVT and twice the cells
+# cells: all SLVT and twice the cells, the added ones driving nothing
 	$(TARGETS_ENV) ODB=$(TARGETS_ODB) BAD=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) tests/cases/targets/cells_bad.tcl \
 	  > $(TARGETS_BAD)/cells_make.log 2>&1
 	! $(TARGETS_ENV) ODB=$(TARGETS_BAD)/cells.odb FLOORPLAN=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) \
 	  scripts/targets/cells.tcl > $(TARGETS_BAD)/cells.log 2>&1
-	grep -E '^TARGET (utilization_start|slvt_share|placed_cells) .* MISS' $(TARGETS_BAD)/cells.log
-	test $$(grep -c -E '^TARGET (utilization_start|slvt_share|placed_cells) .* MISS' $(TARGETS_BAD)/cells.log) -eq 3
+	grep -E '^TARGET (utilization_start|slvt_share|placed_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log
+	test $$(grep -c -E '^TARGET (utilization_start|slvt_share|placed_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log) -eq 4
 
 # clocks: one port register delayed by a buffer chain. Its new nets have no routes,
 # so parasitics come from placement here.

@@ -1,10 +1,16 @@
 include = "signoff/mau.limits.toml"
 design = "design.json"
 
+# The delivered base is the routed base after its ECO stage, in the flow variant 'eco'.
+# The ECO stage times on this command's extraction of the routed base before it, which
+# a run with -D stage=base --only parasitics gives (flow/eco.mk).
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/results/asap7/mau/base/1_synth.v"
-odb = "build/flow/results/asap7/mau/base/6_final.odb"
-gds = "build/flow/results/asap7/mau/base/6_final.gds"
+odb = "build/flow/results/asap7/mau/$stage/6_final.odb"
+gds = "build/flow/results/asap7/mau/$stage/6_final.gds"
 
 [[mode]]
 name = "func"

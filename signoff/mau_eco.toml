@@ -1,7 +1,7 @@
 include = "signoff/mau_eco.limits.toml"
 design = "design.json"
 
-# The clock-raise stepping: timing ECO rounds on the routed base database, built by
+# The clock-raise stepping: timing ECO rounds on the delivered base database, built by
 # flow/eco_raise.mk in the flow variant 'raise'. Its synthesized netlist is the base's,
 # copied into the variant, since the ECO changes no function.
 [files]
@@ -10,9 +10,9 @@ odb = "build/flow/results/asap7/mau/raise/6_final.odb"
 gds = "build/flow/results/asap7/mau/raise/6_final.gds"
 
 [frozen]
-start = "build/flow/results/asap7/mau/base/6_final.odb"
+start = "build/flow/results/asap7/mau/eco/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = """The clock raise is a timing ECO on the routed base database. Ports, pins and pin order stay as they are, so that the stage still abuts its neighbours. Logic may differ only by sizes, Vt and buffers, because the netlist function is frozen. The outline and the clock tree, with its cells, places and sinks, stay as built, because the floorplan and the tree are frozen with the base stepping. Placement is not kept, since resized cells and new buffers may move up to 5% of the instances."""
+reason = """The clock raise is a timing ECO on the delivered base database, the routed base after its ECO stage. Ports, pins and pin order stay as they are, so that the stage still abuts its neighbours. Logic may differ only by sizes, Vt and buffers, because the netlist function is frozen. The outline and the clock tree, with its cells, places and sinks, stay as built, because the floorplan and the tree are frozen with the base stepping. Placement is not kept, since resized cells and new buffers may move up to 5% of the instances."""
 
 [[mode]]
 name = "func"

@@ -122,4 +122,47 @@ set cells [dict get $final cells]
 set status [expr {$cells <= 82318 ? "PASS" : "MISS"}]
 target placed_cells $cells <=82318 $status "standard cells without fill and taps, ties counted"
 
+# Cells that drive nothing
+# The tree builder's dummy loads (clkload*) balance its leaves and drive nothing by
+# design, so they are counted apart.
+set dead {}
+set dummies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [physical_only $master]} {
+    continue
+  }
+  set outputs 0
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set drives 1
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        set drives 1
+      }
+    }
+  }
+  if {$outputs == 0 || $drives} {
+    continue
+  }
+  if {[string match clkload* [$inst getName]]} {
+    incr dummies
+  } else {
+    lappend dead "[$inst getName] ([$master getName])"
+  }
+}
+set status [expr {[llength $dead] == 0 ? "PASS" : "MISS"}]
+target dead_cells [llength $dead] 0 $status \
+  "cells whose outputs reach no load or port, the tree builder's $dummies dummy loads left out[expr {[llength $dead] ? ": [join [lrange $dead 0 4] {, }]" : ""}]"
+
 exit $misses

@@ -1,5 +1,6 @@
 # Bad database for the cell targets: every cell made SLVT where the kit has the
-# variant, and a buffer added beside each, which doubles the count and adds area
+# variant, and an unconnected buffer added beside each, which doubles the count, adds
+# area and leaves cells that drive nothing
 # Usage: ODB=good.odb BAD=bad.odb openroad -exit tests/cases/targets/cells_bad.tcl
 
 read_db $::env(ODB)
