@@ -27,12 +27,14 @@ $(SIGNOFF_OUT)/mau_routed/parasitics/SS.spef: $(FINAL_GDS)
 # capacitance, setup, hold). The clock slew target is only reported. It is the 60 ps limit at
 # TT less 5%, because these wire-bound slews read about 5% higher at SS.
 # Hold repair aims at ECO_HOLD_MARGIN ps of hold slack in the block alone, so that the
-# block keeps hold when the chip times it flat beside its neighbours (make flat), with
-# room for the new nets, which are timed on estimates here.
+# block keeps hold when the chip times it flat beside its neighbours (make flat). The
+# nets that the repair changes are timed on estimates here, and a hold cell that takes
+# a load off a net speeds up the net's other paths. On the 1.1 base an aim of 15 ps
+# gave +10.7 ps at sign-off, on such a sibling path.
 ECO_REPAIRS = design setup hold
 ECO_SETUP_MARGIN = 15
 ECO_SETUP_LOSS = 5
-ECO_HOLD_MARGIN = 15
+ECO_HOLD_MARGIN = 20
 ECO_CLOCK_SLEW = 58
 ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
