@@ -11,6 +11,7 @@ PYTHON = python3
 include flow/flow.mk
 include flow/targets.mk
 include flow/eco_raise.mk
+include formal/formal.mk
 
 .PHONY: test cases cases-check lint xcheck bench ci-function early signoff signoff-only clean
 
