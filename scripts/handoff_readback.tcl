@@ -1,8 +1,11 @@
 # Read-back of one revision's hand-off views in OpenROAD
 
 # PART=abstract reads the LEF and Liberty views beside the technology LEF alone.
-# PART=netlist reads the netlist, each mode's SDC and each corner's SPEF, and runs
-# under the flow's environment (make run) for the kit's cells.
+# PART=netlist reads the netlist, each mode's SDC at each corner and each corner's
+# SPEF. PART=timing times the netlist in one mode at one corner, with the project's
+# SDC (TIMING_SIDE=project) or with the views' own (TIMING_SIDE=written), and the
+# written session compares its slacks with the project's. Both run under the flow's
+# environment (make run) for the kit's cells.
 set failures 0
 set part $::env(PART)
 set result [open $::env(RESULT) [expr {$part eq "abstract" ? "w" : "a"}]]
@@ -21,6 +24,27 @@ proc present {path} {
   }
   if {[file size $path] == 0} {
     fail "[file tail $path] is empty"
+    return 0
+  }
+  return 1
+}
+
+# Netlist, linked to the kit's cells and the given libraries
+proc link_netlist {views libraries} {
+  uplevel #0 [list source $::env(SCRIPTS_DIR)/util.tcl]
+  uplevel #0 source_env_var_if_exists PLATFORM_TCL
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $libraries {
+    read_liberty $lib
+  }
+  set netlist [file join $views mau.v]
+  if {![present $netlist]} {
+    return 0
+  }
+  if {[catch {read_verilog $netlist; link_design mau} message]} {
+    fail "mau.v was not linked ($message)"
     return 0
   }
   return 1
@@ -181,46 +205,34 @@ switch $part {
   }
 
   netlist {
-    # Netlist, linked to the kit's cells
-    source $::env(SCRIPTS_DIR)/util.tcl
-    source_env_var_if_exists PLATFORM_TCL
-    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-      read_lef $lef
-    }
-    foreach lib $::env(SLOW_LIB_FILES) {
-      read_liberty $lib
-    }
-    set netlist [file join $views mau.v]
-    set linked 0
-    if {[present $netlist]} {
-      if {[catch {read_verilog $netlist; link_design mau} message]} {
-        fail "mau.v was not linked ($message)"
-      } else {
-        set linked 1
-        set instances [llength [get_cells *]]
-        line [format "Netlist mau.v: %d instances, %d nets, %d ports" \
-          $instances [llength [get_nets *]] [llength [get_ports *]]]
-        if {!$instances} {
-          fail "mau.v holds no instances"
-        }
+    set linked [link_netlist $views $::env(SLOW_LIB_FILES)]
+    if {$linked} {
+      set instances [llength [get_cells *]]
+      line [format "Netlist mau.v: %d instances, %d nets, %d ports" \
+        $instances [llength [get_nets *]] [llength [get_ports *]]]
+      if {!$instances} {
+        fail "mau.v holds no instances"
       }
     }
 
-    # Constraints of each mode. The modes read into one session, and each defines its
-    # clocks again, so the clocks listed are that mode's own.
-    foreach {mode file} $::env(MODES) {
-      set path [file join $views $file]
-      if {![present $path] || !$linked} {
-        continue
-      }
-      if {[catch {read_sdc $path} message]} {
-        fail "the $mode mode's $file was not read ($message)"
-        continue
-      }
-      set clocks [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [get_property $clock period]}]
-      line "SDC $mode mode ($file): [join $clocks {, }]"
-      if {![llength $clocks]} {
-        fail "the $mode mode's $file defines no clock"
+    # Constraints of each mode at each corner. They read into one session, and each
+    # file defines its clocks again, so the clocks listed are that file's own.
+    foreach mode $::env(MODES) {
+      foreach corner $::env(SDC_CORNERS) {
+        set file mau_${mode}_$corner.sdc
+        set path [file join $views $file]
+        if {![present $path] || !$linked} {
+          continue
+        }
+        if {[catch {read_sdc $path} message]} {
+          fail "$file was not read ($message)"
+          continue
+        }
+        set clocks [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [get_property $clock period]}]
+        line "SDC $mode mode at $corner ($file): [join $clocks {, }]"
+        if {![llength $clocks]} {
+          fail "$file defines no clock"
+        }
       }
     }
 
@@ -246,8 +258,153 @@ switch $part {
     }
   }
 
+  timing {
+    set mode $::env(TIMING_MODE)
+    set corner $::env(TIMING_CORNER)
+    set sdc $::env(TIMING_SDC)
+    set side $::env(TIMING_SIDE)
+    set label "$mode mode at $corner"
+    file delete $::env(TIMING_SLACKS)_$side.tcl
+    set spef [file join $views mau_$corner.spef]
+
+    # The corner's Liberty files as sign-off reads them, its own copies where it keeps
+    # them (see handoff_sdc.tcl)
+    set copies $::env(SIGNOFF_LIBERTY)
+    set corner_libs [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+    set libraries [lmap lib [concat $::env($corner_libs) $::env(ADDITIONAL_LIBS)] {
+      expr {[file exists $copies$lib] ? "$copies$lib" : $lib}
+    }]
+    if {![file isdirectory $copies]} {
+      fail "$label: sign-off's Liberty folder $copies is missing"
+      set side none
+    } elseif {![link_netlist $views $libraries] || ![present $spef]} {
+      fail "$label was not timed with [file tail $sdc]"
+      set side none
+    } else {
+      read_spef $spef
+    }
+
+    # The written file must read without sign-off's installation, which this session
+    # can't reach, and must source nothing.
+    if {$side eq "written"} {
+      set helper $::env(SIGNOFF_HELPER)
+      if {[catch {uplevel #0 [list source $helper]} message]} {
+        line "PASS: $label, $helper can't be read in the session of [file tail $sdc] ($message)"
+      } else {
+        fail "$label: the session for [file tail $sdc] could read $helper"
+      }
+      set sourced {}
+      trace add execution source enter [list apply {{command op} {lappend ::sourced [lindex $command end]}}]
+      if {[catch {read_sdc $sdc} message]} {
+        fail "[file tail $sdc] was not read ($message)"
+        set side none
+      } elseif {[llength $sourced]} {
+        fail "[file tail $sdc] sources [join $sourced {, }]"
+      }
+    } elseif {$side eq "project"} {
+      # As sign-off reads it, on a built tree
+      set ::clock_tree_built 1
+      if {[catch {uplevel #0 [list source $sdc]} message]} {
+        fail "$sdc was not read ($message)"
+        set side none
+      }
+    }
+
+    # Worst slack, the worst slack at each endpoint inside the block, and at each port
+    # as startpoint or endpoint, each for setup and hold
+    set figures {}
+    if {$side ne "none"} {
+      foreach check {max min} {
+        dict set figures worst $check [format %.6f [sta::time_sta_ui [sta::worst_slack_cmd $check]]]
+        foreach end [find_timing_paths -path_delay $check -group_path_count 100000000 -endpoint_path_count 1] {
+          if {[[$end pin] is_top_level_port]} {
+            continue
+          }
+          set name [get_full_name [get_property $end endpoint]]
+          set slack [get_property $end slack]
+          if {![dict exists $figures end $check $name] || $slack < [dict get $figures end $check $name]} {
+            dict set figures end $check $name $slack
+          }
+        }
+        foreach port [get_ports *] {
+          dict set figures port $check [get_full_name $port] [get_property $port slack_$check]
+        }
+      }
+      set channel [open $::env(TIMING_SLACKS)_$side.tcl w]
+      puts $channel $figures
+      close $channel
+    }
+    if {$side eq "written"} {
+      set slacks $::env(TIMING_SLACKS)_project.tcl
+      if {![file exists $slacks]} {
+        fail "$label: the project's slacks ($slacks) are missing"
+      } else {
+        set channel [open $slacks]
+        set project [read $channel]
+        close $channel
+        set file [file tail $sdc]
+
+        # Worst slack, shown to 0.1 ps
+        set worst {}
+        set apart 0
+        foreach check {max min} {
+          set left [dict get $project worst $check]
+          set right [dict get $figures worst $check]
+          lappend worst [format "%s %.1f/%.1f ps" [dict get {max setup min hold} $check] $left $right]
+          if {$left ne $right && ([catch {expr {abs($left - $right)}} gap] || $gap > 0.01)} {
+            set apart 1
+          }
+        }
+        set text "$label, worst slack with the project's SDC and with $file: [join $worst {, }]"
+        if {$apart} {
+          fail $text
+        } else {
+          line "PASS: $text"
+        }
+
+        # Every endpoint and port, to 0.01 ps
+        foreach {kind noun} {end "endpoints inside the block" port ports} {
+          set count 0
+          set differ {}
+          set largest 0.0
+          foreach check {max min} {
+            set left [dict get $project $kind $check]
+            set right [dict get $figures $kind $check]
+            foreach name [lsort -unique [concat [dict keys $left] [dict keys $right]]] {
+              incr count
+              if {![dict exists $left $name] || ![dict exists $right $name]} {
+                lappend differ "$name [dict get {max setup min hold} $check] constrained in one only"
+                continue
+              }
+              set one [dict get $left $name]
+              set other [dict get $right $name]
+              if {$one eq $other} {
+                continue
+              }
+              if {[catch {expr {abs($one - $other)}} gap]} {
+                lappend differ "$name [dict get {max setup min hold} $check] $one/$other"
+                continue
+              }
+              set largest [expr {max($largest, $gap)}]
+              if {$gap > 0.01} {
+                lappend differ [format "%s %s %.3f/%.3f ps" $name [dict get {max setup min hold} $check] $one $other]
+              }
+            }
+          }
+          if {[llength $differ]} {
+            fail [format "%s, %s: %d of %d setup and hold slacks differ, by up to %.3f ps (%s)" \
+              $label $noun [llength $differ] $count $largest [join [lrange $differ 0 4] {; }]]
+          } else {
+            line [format "PASS: %s, %s: all %d setup and hold slacks alike, within %.4f ps" \
+              $label $noun $count $largest]
+          }
+        }
+      }
+    }
+  }
+
   default {
-    error "handoff_readback.tcl: PART is abstract or netlist, not '$part'"
+    error "handoff_readback.tcl: PART is abstract, netlist or timing, not '$part'"
   }
 }
 

@@ -2,6 +2,7 @@
 """Bad hand-off views for make handoff-check-bad, made from a good revision's folder."""
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -55,6 +56,26 @@ def main():
     layout.read(os.path.join(good, "mau.gds"))
     layout.delete_cell(layout.cell("mau").cell_index())
     layout.write(os.path.join(folder, "mau.gds"))
+
+    # Written SDC whose output budget of scan_out[15] is 10 ps larger than the project's
+    folder = os.path.join(bad, "changed_budget")
+    copy_folder(good, folder)
+    name = "mau_func_SS.sdc"
+    os.remove(os.path.join(folder, name))
+    with open(os.path.join(good, name)) as sdc:
+        lines = sdc.readlines()
+    pattern = re.compile(r"^(set_output_delay -clock \S+ -max )(-?[0-9.]+)( \[get_ports \{scan_out\[15\]\}\]\s*)$")
+    changed = 0
+    for number, line in enumerate(lines):
+        match = pattern.match(line)
+        if match:
+            delay = float(match.group(2)) + 10.0
+            lines[number] = f"{match.group(1)}{delay:.3f}{match.group(3)}"
+            changed += 1
+    if changed != 1:
+        sys.exit(f"break_views.py: found {changed} -max output delays of scan_out[15] alone in {name}, not one")
+    with open(os.path.join(folder, name), "w") as sdc:
+        sdc.writelines(lines)
 
 
 if __name__ == "__main__":
