@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/targets.mk
 include flow/eco_raise.mk
 include formal/formal.mk
+include flow/flat.mk
 
 .PHONY: test cases cases-check lint xcheck bench ci-function early signoff signoff-only clean
 
