@@ -50,7 +50,8 @@ early: $(GLOBAL_PLACE_ODB)
 
 # Whole sign-off on both delivered revisions, then the project's own checks: the four-state
 # reset check, the targets that sign-off does not measure and the scan shift simulation,
-# and each script's failure on its bad input. Every part runs even when one before it
+# the flat timing of two abutted stages, the proof on the surviving mutant, and each
+# script's failure on its bad input. Every part runs even when one before it
 # failed, and make fails if any did. SIGNOFF OPEN (every miss listed in signoff/pending)
 # counts as a pass here, SIGNOFF FAIL does not, and the same holds for the own targets:
 # a miss listed under its key in signoff/pending leaves them open, not failed.
@@ -64,6 +65,8 @@ signoff-only:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets-bad || status=1; \
+	$(MAKE) flat flat-bad || status=1; \
+	$(MAKE) mutant-proof mutant-proof-bad || status=1; \
 	exit $$status
 
 # The flow's own make runs its steps in order, so the stages here run one after another.
