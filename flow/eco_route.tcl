@@ -204,3 +204,128 @@ proc eco_detailed_route {route_args} {
   }
   return -options $options $message
 }
+
+# New places for the cells behind the violations of a route's DRC report: for each
+# violation, the cells within 2 um of it whose signal nets are all in open_nets (the
+# nets that the route was given) go to the nearest free sites of their own row or the
+# rows next to it, at least 2 um from the violation. Returns {inst x y orient ...}.
+proc eco_move_blocked_cells {drc_report open_nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set report [open $drc_report]
+  set violations {}
+  set nets {}
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend violations [list $nets [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    }
+  }
+  close $report
+  set cells [dict create]
+  foreach violation $violations {
+    lassign $violation nets box
+    lassign $box x1 y1 x2 y2
+    foreach name $nets {
+      if {![dict exists $open_nets $name]} {
+        continue
+      }
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] < $x1 - $margin || [$bbox xMin] > $x2 + $margin
+            || [$bbox yMax] < $y1 - $margin || [$bbox yMin] > $y2 + $margin} {
+          continue
+        }
+        set movable 1
+        foreach pin [$inst getITerms] {
+          set pin_net [$pin getNet]
+          if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}
+              && ![dict exists $open_nets [$pin_net getName]]} {
+            set movable 0
+          }
+        }
+        if {$movable && [$inst getPlacementStatus] eq "PLACED"} {
+          dict lappend cells [$inst getName] $box
+        }
+      }
+    }
+  }
+  set moved {}
+  dict for {name boxes} $cells {
+    set inst [$block findInst $name]
+    set place [eco_free_site $block $inst $boxes $margin]
+    if {$place eq ""} {
+      puts "ECO route: no free site found for $name"
+      continue
+    }
+    lassign $place x y orient
+    puts "ECO route: $name moves from [$inst getLocation] to $x $y $orient, clear of a violation"
+    lappend moved $inst $x $y $orient
+  }
+  return $moved
+}
+
+# Nearest free place {x y orient} for a cell in its row or the two rows next to it,
+# clear of boxes by margin, or "" if none lies within 20 um
+proc eco_free_site {block inst boxes margin} {
+  set bbox [$inst getBBox]
+  set width [$bbox getDX]
+  set height [$bbox getDY]
+  lassign [$inst getLocation] x0 y0
+  set best ""
+  set best_cost 1e12
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - $y0) > 2 * $height || [$row_box dy] != $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set row_y [$row_box yMin]
+    # Occupied spans of the row, other cells and macros
+    set spans {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMax] <= $row_y || [$other_box yMin] >= $row_y + $height} {
+        continue
+      }
+      if {[$other_box xMax] < $x0 - 25000 || [$other_box xMin] > $x0 + 25000} {
+        continue
+      }
+      lappend spans [list [$other_box xMin] [$other_box xMax]]
+    }
+    for {set step 0} {$step <= 20000 / $site} {incr step} {
+      foreach x [list [expr {$x0 - $step * $site}] [expr {$x0 + $step * $site}]] {
+        if {($x - [$row_box xMin]) % $site != 0 || $x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set cost [expr {abs($x - $x0) + abs($row_y - $y0)}]
+        if {$cost >= $best_cost} {
+          continue
+        }
+        set free 1
+        foreach span $spans {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {$x < $bx2 + $margin && $x + $width > $bx1 - $margin
+              && $row_y < $by2 + $margin && $row_y + $height > $by1 - $margin} {
+            set free 0
+          }
+        }
+        if {$free} {
+          set best [list $x $row_y [$row getOrient]]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  return $best
+}
+

@@ -12,9 +12,46 @@ set stem [file tail $::env(ECO_ROUTE_OUT)]
 # Route
 source $::env(FLOW_DIR)/eco_route.tcl
 set route_start [clock seconds]
-eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set open_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    dict set open_nets [$net getName] 1
+  }
+}
+set drc_report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
+eco_detailed_route [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 set violations [detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $route_start}] s"
+
+# A new cell can land under a held wire that leaves one of its pins no access, and the
+# router then shorts the new net to the held one, which it may not move. Such a cell
+# (one whose signal nets are all routed here, so new or resized) is moved to the
+# nearest free sites clear of the violation, its nets are routed again, and the
+# route is repeated, twice at most.
+for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+  set moved [eco_move_blocked_cells $drc_report $open_nets]
+  if {[llength $moved] == 0} {
+    break
+  }
+  source $::env(FLOW_DIR)/grt_prepare.tcl
+  global_route -start_incremental -infinite_cap
+  foreach {inst x y orient} $moved {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -infinite_cap
+  check_placement -verbose
+  eco_detailed_route [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  set violations [detailed_route_num_drvs]
+  puts "ECO detailed route, attempt [expr {$attempt + 1}]: $violations violations,\
+    [expr {[clock seconds] - $route_start}] s"
+}
 if {$violations > 0} {
   error "eco_route_run.tcl: $violations routing violations remain after the detailed route"
 }
