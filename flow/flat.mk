@@ -55,12 +55,15 @@ flat_revision = ( status=0; out=$(7)/$(1); rm -rf $$out; mkdir -p $$out; \
 # $(call flat_verdict,OUT,REVISIONS,SUMMARY)
 flat_verdict = tclsh scripts/flat/verdict.tcl $(1) $(2) > $(1)/$(3); code=$$?; cat $(1)/$(3)
 
+# The two revisions run side by side, at 4 threads and about 2.3 GB each.
 flat:
-	@status=0; \
+	@status=0; mkdir -p $(FLAT_OUT); \
 	$(call flat_revision,base,$(FLAT_DIR_base),$(FLAT_MODES_base),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
-	  || status=1; \
+	  > $(FLAT_OUT)/base.log 2>&1 & base_job=$$!; \
 	$(call flat_revision,raise,$(FLAT_DIR_raise),$(FLAT_MODES_raise),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
-	  || status=1; \
+	  > $(FLAT_OUT)/raise.log 2>&1 & raise_job=$$!; \
+	wait $$base_job || status=1; wait $$raise_job || status=1; \
+	cat $(FLAT_OUT)/base.log $(FLAT_OUT)/raise.log; \
 	$(call flat_verdict,$(FLAT_OUT),base raise,summary.txt); [ $$code -eq 0 ] || status=1; \
 	exit $$status
 
