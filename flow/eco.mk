@@ -56,10 +56,19 @@ $(ECO_PLACED).odb: $(FINAL_ODB) $(ECO_SPEF) $(ECO_SDC) $(CONSTRAINT_FILES) flow/
 	$(ECO_ENV) $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	  run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
 
+# $(call eco_route,PLACED_STEM,OUT_STEM,ORFS_COMMAND,LOG_STEM): the route session, and up
+# to two more from the database that it writes when new cells had to move (eco_route_run.tcl)
+eco_route = stem=$(1); for attempt in 1 2 3; do \
+	  retry=$(2)_retry$$attempt; rm -f $$retry.odb; \
+	  ECO_ROUTE_IN=$$stem ECO_ROUTE_OUT=$(2) ECO_ROUTE_RETRY=$$([ $$attempt -lt 3 ] && echo $$retry) \
+	    $(3) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=$(4)$$([ $$attempt -gt 1 ] && echo _$$attempt) || exit 1; \
+	  [ -f $$retry.odb ] || break; \
+	  stem=$$retry; \
+	done; test -f $(2).odb
+
 $(ECO_FILL_ODB): $(ECO_PLACED).odb flow/eco_route.tcl flow/eco_route_run.tcl flow/eco_route_check.tcl
-	ECO_ROUTE_IN=$(abspath $(ECO_PLACED)) ECO_ROUTE_OUT=$(abspath $(@:.odb=)) \
-	  $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
-	  run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(call eco_route,$(abspath $(ECO_PLACED)),$(abspath $(@:.odb=)),$(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) \
+	  NUM_CORES=$(ECO_THREADS),6_0_eco_route)
 	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(ECO_LOGS)/6_0_eco_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(ECO_LOGS)/6_0_eco_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(ECO_LOGS)/6_0_eco_wires.log

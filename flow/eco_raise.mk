@@ -53,8 +53,7 @@ $(RAISE_RESULTS)/raise_2_placed.odb: $(RAISE_RESULTS)/raise_1_vt.odb eco/round2_
 
 $(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_2_placed.odb flow/eco_route.tcl flow/eco_route_run.tcl \
   flow/eco_route_check.tcl
-	ECO_ROUTE_IN=$(abspath $(RAISE_RESULTS))/raise_2_placed ECO_ROUTE_OUT=$(abspath $(RAISE_RESULTS))/raise_2_size \
-	  $(RAISE_ORFS) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=raise_2_route
+	$(call eco_route,$(abspath $(RAISE_RESULTS))/raise_2_placed,$(abspath $(RAISE_RESULTS))/raise_2_size,$(RAISE_ORFS),raise_2_route)
 	BASE=$(RAISE_START) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(RAISE_LOGS)/raise_2_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(RAISE_LOGS)/raise_2_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(RAISE_LOGS)/raise_2_wires.log

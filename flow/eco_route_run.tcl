@@ -25,13 +25,14 @@ puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $rout
 
 # A new cell can land under a held wire that leaves one of its pins no access, and the
 # router then shorts the new net to the held one, which it may not move. Such a cell
-# (one whose signal nets are all routed here, so new or resized) is moved to the
-# nearest free sites clear of the violation, its nets are routed again, and the
-# route is repeated, twice at most.
-for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+# (one whose signal nets are all routed here, so new or resized) moves to the nearest
+# free sites clear of the violation, and its nets lose their wires and get new guides.
+# That database is written as ECO_ROUTE_RETRY for a route in a fresh session: a second
+# detailed route in the same session stopped on DRT-0053.
+if {$violations > 0 && [env_var_exists_and_non_empty ECO_ROUTE_RETRY]} {
   set moved [eco_move_blocked_cells $drc_report $open_nets]
   if {[llength $moved] == 0} {
-    break
+    error "eco_route_run.tcl: $violations routing violations, and no new cell lies next to them"
   }
   source $::env(FLOW_DIR)/grt_prepare.tcl
   global_route -start_incremental -infinite_cap
@@ -47,10 +48,11 @@ for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
   }
   global_route -end_incremental -infinite_cap
   check_placement -verbose
-  eco_detailed_route [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-  set violations [detailed_route_num_drvs]
-  puts "ECO detailed route, attempt [expr {$attempt + 1}]: $violations violations,\
-    [expr {[clock seconds] - $route_start}] s"
+  write_db $::env(ECO_ROUTE_RETRY).odb
+  file copy -force $::env(ECO_ROUTE_IN).sdc $::env(ECO_ROUTE_RETRY).sdc
+  puts "ECO route: $violations violations, [expr {[llength $moved] / 4}] cells moved; routed again from\
+    $::env(ECO_ROUTE_RETRY).odb"
+  exit 0
 }
 if {$violations > 0} {
   error "eco_route_run.tcl: $violations routing violations remain after the detailed route"
