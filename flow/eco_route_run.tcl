@@ -47,6 +47,12 @@ if {$violations > 0 && [env_var_exists_and_non_empty ECO_ROUTE_RETRY]} {
     }
   }
   global_route -end_incremental -infinite_cap
+
+  # The incremental global route drops the wires of some nets next to a moved cell
+  # (those of hold50319 beside a moved hold cell on the 1.2 base). Every net that this
+  # route was not given gets its wire back from the route's input.
+  set restored [eco_restore_wires $::env(ECO_ROUTE_IN).odb $open_nets]
+  puts "ECO route: [llength $restored] untouched nets given back their wires: $restored"
   check_placement -verbose
   write_db $::env(ECO_ROUTE_RETRY).odb
   file copy -force $::env(ECO_ROUTE_IN).sdc $::env(ECO_ROUTE_RETRY).sdc
