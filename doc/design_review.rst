@@ -159,6 +159,56 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
      - ``flow/flow.sdc`` lets the 16 scan inputs change 40 ps before the mean arrival, in the flow only, so hold repair keeps these paths 40 ps above its margin. Sign-off's constraints are unchanged.
      - Record "Clock leaves and the scan-input hold margin": the run from 5c41886 missed by 7.3 ps on ``scan_in[9]``; in the run from a837046 that path has 37.7 ps at FF, and hold passes in both revisions (worst +0.6 ps at FF, a scan hop into ``valid_s0``). Passes.
 
+Hand-off review
+===============
+
+Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, status
+   * - R24
+     - The base's worst hold slack at FF was +3.7 ps (the scan hop ``data_s2[47]`` into ``valid_s0``), and the chip times the stages flat. A block must keep the margin that flat timing costs it.
+     - high
+     - The flat analysis of two abutted stages (``make flat``) measures that cost, and the base's ECO stage aims its hold repair above it (R25).
+     - Flat analysis of release 1.1: the base loses 1.24 ps of hold inside a stage at FF, because the shared clock driver slows the clock pin's slew and the worst path launches and captures on the two roots that part at the pin; the clock raise loses none. Record "Release 1.2": the delivered base signs off with +14.6 ps of hold at FF (+3.7 ps in release 1.1), above both the 1.24 ps that flat timing cost and the +10 ps floor. The flat analysis of the delivered base ends ``FLAT PASS`` with no hold lost inside a stage at FF (+14.61 ps alone and flat) and +25.2 ps of hold across the vector hop at +40 ps of skew. Passes.
+   * - R25
+     - The base's ECO stage timed hold with the flow's SDC, whose scan inputs have 40 ps less hold budget than the specification's, so on the 1.1 base it buffered 272 endpoints where round 2 of the clock raise needed 70. Read fresh, its own SDC would also have left the clocks ideal, and the repair then read the SRAM inputs 28 ps short.
+     - medium
+     - ``flow/eco.sdc`` holds sign-off's budgets with the scan pins free, read with the clocks propagated, on sign-off's own extraction of the routed base at SS and FF. Hold aims at 20 ps and hold cells keep all but 5 ps of the worst setup. The stage is part of the base build, and its result is the delivered base.
+     - A trial on the 1.1 base read setup +49.3 ps and hold +3.0 ps at FF before the repair (sign-off: +49.3 and +3.7 ps), and with a 15 ps aim signed off at +10.7 ps of hold, short of the aim by a sibling path that a hold cell sped up. Record "Release 1.2": on the routed base of the clean build (setup +52.4 ps, hold +5.5 ps at FF in the stage's view) it added 290 cells (285 delay cells, 5 buffers for slew), moved no cell of the base, routed 569 nets again, and the wire check found no other wire changed. Its route first ended with two shorts, each a new hold cell under a held wire; the route session now moves such a cell to free sites and routes its nets again in a fresh session. Sign-off: setup +52.4 ps, hold +14.6 ps at FF. Passes.
+   * - R26
+     - Eight clock-tree buffers drove nothing in both revisions, because ``flow/clock_leaves.tcl`` moved every register of some leaves to new leaf buffers and kept the old ones. Six more drove only the tree builder's dummy loads.
+     - medium
+     - The leaf script removes a leaf buffer that it empties, with its dummy loads and its net, and any buffer above left driving nothing. ``scripts/targets/cells.tcl`` counts the cells that drive nothing (``dead_cells``).
+     - Record "Release 1.2": the leaf script removed 14 tree buffers (8 that drove nothing, 6 that drove only dummy loads) and kept its 26 leaf buffers. ``dead_cells`` is 0 on the delivered base (8 on release 1.1's), with 428 dummy loads. Clock slew at TT 24.4 ps (26.3 ps), register arrivals at SS 276.5 to 404.3 ps (280.2 to 398.9 ps) and at FF 160.5 to 227.9 ps (156.9 to 222.8 ps), port-register skew 24.5 ps at SS and 15.0 ps at FF (32.2 and 25.4 ps), so R20 still holds. ``make targets-bad`` shows ``dead_cells`` failing on buffers that drive nothing. Passes.
+   * - R27
+     - Every hand-off SDC sourced the sign-off command's helper by its install path, so the constraints could not be read on another machine.
+     - medium
+     - ``flow/handoff_sdc.tcl`` writes each mode's SDC at each corner with the mean-arrival budgets resolved to numbers, from the signed-off database and its SPEF. The read-back times each revision with the written SDC, in a session that cannot reach the sign-off installation, and with the project's SDC.
+     - On release 1.1's databases the 24 comparisons (two revisions, three corners, two modes) agree on every endpoint to 0.01 ps, and ``make handoff-check-bad`` fails on one output budget raised by 10 ps. On the build of record "Release 1.2" the 24 comparisons pass again for both delivered revisions, and the bad input fails on that port alone. Passes.
+   * - R28
+     - Releases were marked by tags alone, which do not reach every clone.
+     - low
+     - The README and *Jacana-MAU Releases* give each release's commit hash. Tags are kept too.
+     - *Jacana-MAU Releases* lists 1.0, 1.1 and 1.2. Done.
+   * - R29
+     - One mutant survives every draw of sign-off's mutants check: the SALU counter regfile's read enable stuck high. It changes only how often the regfile is read.
+     - low
+     - No test can see it at the ports, so the design and the draw stay as they are. ``make mutant-proof`` proves by k-induction that the mutated SALU gives the same result and the same read data after every requested read, and that the control unit takes counter read data only after a read, with ``scan_en`` low.
+     - Both proofs pass (3 min 50 s), and ``make mutant-proof-bad`` shows the read enable stuck low failing and the capture property failing once ``scan_en`` may rise. The mutant stays a listed survivor, since no test kills it. Open.
+   * - R30
+     - Sign-off counted 12 exceptions and 462 excepted endpoints in the clock raise against 9 and 372 in the base, because ``eco/func.sdc`` restated the base's three ``set_max_delay`` bounds at the raised period after reading them.
+     - low
+     - ``constraints/mau.sdc`` takes the raised period and output budget from the caller, so the clock raise reads every constraint once. ``write_sdc`` of both revisions' func mode is line for line what it was.
+     - Sign-off of release 1.1's clock raise counted 12 and 462; on the build of record "Release 1.2" the clock raise counts 9 and 372, as the base does. Passes.
+
 Status
 ======
 

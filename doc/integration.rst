@@ -4,11 +4,11 @@ Jacana-MAU Integration Notes
 
 Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base. Its ECO may change only cell sizes, Vt and buffers.
 
-The figures on this page come from one ``make signoff`` from an empty build folder at commit a49ed17 (run record "Release 1.1"). That run built both revisions to GDS and ran sign-off on each. The design, constraints and flow of the base are those of commit 90141fd, so the base is the one that release 1.0 shipped. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
+The base is delivered after its ECO stage, which repairs hold on the routed base against sign-off's budgets and extraction and keeps every wire that it does not touch. The figures on this page come from the build of run record "Release 1.2": ``make signoff`` from an empty build folder at commit 86aa7de to the routed base, resumed at commit a318d53 through the ECO stage and the clock raise, and ``signoff run --record`` of each revision on that build. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
-Both revisions are signed off. ``signoff run --record`` and ``--release`` on each revision's databases from that build ended ``SIGNOFF PASS``, and release 1.1 (tag ``v1.1``) carries these figures. The project's own targets of both revisions (cell count, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed.
+Both revisions sign off on that build (``SIGNOFF PASS`` in both record runs), and the project's own targets of both revisions (cell count, cells that drive nothing, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed. Release 1.2 is not yet marked, because its one clean ``make signoff`` and its ``--release`` runs are still to run. *Jacana-MAU Releases* lists the releases by commit.
 
-The clock raise is the base after two ECO rounds. Round 1 (Vt swaps) found setup met at 888.9 ps and swapped no cell. Round 2 added 70 delay cells (``HB4xp67``) for a hold slack of 18 ps, and moved no cell of the base. Only the 137 nets on those buffers were routed again, and every other wire is the base's. The pins, power grid, clock tree and scan chains are therefore the base's. Where the two revisions share a figure, it is given once.
+The base's ECO stage added 290 cells (285 delay cells and 5 buffers for slew) and moved no cell of the routed base. Only the 569 nets on them were routed again. The clock raise is the delivered base after two ECO rounds. Round 1 (Vt swaps) found setup met at 888.9 ps and swapped no cell. Round 2 added 3 delay cells (``HB4xp67``) for a hold slack of 18 ps, moved no cell, and routed 6 nets again. The pins, power grid, clock tree and scan chains are therefore the same in both revisions. Where the two revisions share a figure, it is given once.
 
 Outline and pins
 ================
@@ -174,7 +174,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The clock raise has the base's tree, and its delay cells load no clock net, so the table holds for both revisions. Sign-off's means differ between them by 0.1 ps at most.
+The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The clock raise has the base's tree, and its delay cells load no clock net, so the table holds for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -185,35 +185,35 @@ The block's tree is built to its clock pins. The table gives the mean clock arri
      - Earliest to latest (ps)
    * - ``clk``
      - SS
-     - 338.6
-     - 280.2 to 398.9
+     - 339.0
+     - 276.5 to 404.3
    * - ``clk``
      - TT
-     - 247.0
+     - 247.5
      - not measured
    * - ``clk``
      - FF
-     - 196.0
-     - 156.9 to 222.8
+     - 196.6
+     - 160.5 to 227.9
    * - ``ring_clk``
      - SS
-     - 186.3
-     - 173.3 to 192.4
+     - 186.6
+     - 173.5 to 193.2
    * - ``ring_clk``
      - TT
-     - 133.7
+     - 133.9
      - not measured
    * - ``ring_clk``
      - FF
-     - 104.3
-     - 96.5 to 108.4
+     - 104.5
+     - 96.8 to 108.8
 
-The registers at the ports are close to the mean. Sign-off puts the 1,047 port registers on ``clk`` within 32.2 ps of it at SS, 28.2 ps at TT and 25.4 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The farthest is ``valid_s0`` at every corner. The 118 port registers on ``ring_clk`` are within 6.1 ps at SS. The chip's tree should bring ``clk`` to neighbouring stages at the same time, because each stage's port budgets count from its mean arrival.
+The registers at the ports are close to the mean. Sign-off puts the 1,047 port registers on ``clk`` within 24.5 ps of it at SS, 16.7 ps at TT and 15.0 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The farthest are ``data_s0[302]`` at SS, ``valid_s0`` at TT and ``u_control.u_table_engine.token_index_s3[6]`` at FF. The 116 port registers on ``ring_clk`` are within 6.6 ps at SS. The chip's tree must bring ``clk`` to neighbouring stages within 40 ps of each other, because each stage's port budgets count from its mean arrival (see `Timing between abutted stages`_).
 
 Slack and hold margin
 ---------------------
 
-Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +49.3 ps of slack in the base and +13.4 ps in the clock raise, in both worst into the write data of SALU 0's counter regfile. The table gives the worst hold slack, which is the same in both modes.
+Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +52.4 ps of slack in the base and +16.4 ps in the clock raise, in both worst into the write data of SALU 1's counter regfile. The table gives the worst hold slack, which is the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +222,63 @@ Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +
      - Base (ps)
      - Clock raise (ps)
    * - SS
-     - +27.4
-     - +41.6
+     - +36.7
+     - +36.7
    * - TT
-     - +18.5
-     - +25.6
+     - +24.2
+     - +28.0
    * - FF
-     - +3.7
-     - +15.0
+     - +14.6
+     - +19.4
 
-In the base the worst hold path is the scan hop from ``data_s2[47]`` into the scan input of ``valid_s0``. That margin is small. Flat timing at the chip level, with the chip's own clock tree, extraction and derating, can read hold inside a block a few ps worse than the block alone. The clock raise's round 2 gave a delay cell to every path that the flow's extraction put below 18 ps of hold slack, and its worst path at FF is now a scan hop inside ``data_s0``. The chip team should time hold across the block with its views and parasitics (the netlist and SPEF under `Hand-off views`_), and with the base in particular should not take the block's figure as a guarantee.
+The hold figures above are the block's alone. The chip times the stages flat, so the base keeps a margin for that: its ECO stage repairs hold to 20 ps against sign-off's budgets on sign-off's own extraction, which leaves +14.6 ps at FF on a ``ring_clk`` scan hop inside ``u_ring.ring_result``. The clock raise's round 2 then gave three more delay cells to paths under 18 ps, for +19.4 ps. The next section gives what flat timing costs.
+
+Timing between abutted stages
+-----------------------------
+
+``make flat`` times two abutted copies of a revision in OpenSTA as the chip would see them: stage A's ``phv_out``, ``ring_out`` and ``scan_out`` drive stage B's inputs, each copy carries its sign-off netlist and SPEF, and ``clk`` and ``ring_clk`` come from one source each. It is the project's own analysis, not a sign-off check. The model makes these assumptions:
+
+* The vector pins of abutted stages touch, so each bit is joined with no wire of its own. The pin metal is in each stage's extraction.
+* The ring and scan hops are chip wiring along the south edge, taken as M6 at the flow's fitted values (0.0107 ohm and 0.224 fF per um) over the distance between the pins: 207.2 to 207.3 um for the ring bits and 186.3 to 226.1 um for the scan bits.
+* Each mode's own SDC is read at the top, with its derates, case analysis and port budgets, and the driving cell of ``clk`` now drives both stages' clock pins.
+* The chip's skew between neighbouring stages is a fixed extra delay on stage B's clock pins (or stage A's, for a negative skew), the same on both clocks.
+
+On the build of record "Release 1.2" the analysis ended ``FLAT PASS``. The table gives its worst slacks in ps, across the boundary at the allowed skew of 40 ps either way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Hold inside, alone / flat
+     - Hold across
+     - Setup inside, alone / flat
+     - Setup across
+   * - Base, SS
+     - +36.68 / +36.68
+     - +99.4
+     - +52.35 / +52.35
+     - +90.1
+   * - Base, FF
+     - +14.61 / +14.61
+     - +25.2
+     - +304.91 / +304.91
+     - +403.5
+   * - Clock raise, SS
+     - +36.68 / +36.68
+     - +99.4
+     - +16.45 / +16.45
+     - +54.2
+   * - Clock raise, FF
+     - +19.43 / +19.43
+     - +25.2
+     - +269.01 / +269.01
+     - +367.6
+
+Both modes give the same figures inside a stage and for hold across. No worst path lost hold inside a stage. On release 1.1 the base lost 1.24 ps at FF (+3.70 alone, +2.46 flat). That worst path launched on one of the two clock roots that part at the ``clk`` pin and captured on the other, so no pessimism was removed, and the driver now shared by two stages slowed the pin's slew (64.2 ps in place of 46.1 ps at FF), which moved the capture 1.24 ps more than the launch. A chip driver that is weaker or more loaded than the SDC's ``BUFx4`` would cost such paths more, so the base keeps well over this figure.
+
+Across the boundary every path launches in stage A and captures in stage B. Hold across therefore falls one for one with a later clock at stage B and setup across with an earlier one. The vector hop's hold at FF reaches zero at about +65 ps of skew, and the clock raise's scan hop setup at SS at about -94 ps. The chip's trees must bring ``clk`` and ``ring_clk`` to neighbouring stages within 40 ps of each other, which leaves about 25 ps of hold for what this model leaves out. The ring hops keep 145 ps of hold at +40 ps.
+
+The scan hop is the sensitive one. With the hop on M4 in place of M6, the clock raise of release 1.1 read its scan hop setup at SS at -18.7 ps at zero skew in func mode. The chip should route the scan hops on M6 or above, or put a repeater in each.
 
 Port budgets
 ============
@@ -299,7 +346,7 @@ The register ring
 
 The ring is a daisy chain of stage nodes on ``ring_clk``. The chip joins ``ring_out_*`` of each stage to ``ring_in_*`` of the next, 58 bits, and closes the ring at its master, which sends requests into the first stage and takes the responses from the last. Each node registers the word at ``ring_in`` and again at ``ring_out``, so it adds exactly one ``ring_clk`` cycle. A request carries a 5-bit count of the nodes still to pass, so one master reaches at most 32 stages. The 24 stages of a pipe fit on one ring. The word format and the registers are in *Jacana-MAU Interface*, sections Ring words and Registers.
 
-With the stages abutted west to east, one hop runs from ``ring_out`` at x = 21.4 to 38.9 um of a stage to ``ring_in`` at x = 2.2 to 19.8 um of the next. Each bit needs 207.3 um of chip wiring. The ring's budgets leave 2.5 ns on each side for it, and the chip's ``ring_clk`` tree must keep the skew between neighbouring nodes inside them.
+With the stages abutted west to east, one hop runs from ``ring_out`` at x = 21.4 to 38.9 um of a stage to ``ring_in`` at x = 2.2 to 19.8 um of the next. Each bit needs 207.3 um of chip wiring. The ring's budgets leave 2.5 ns on each side for it, and the chip's ``ring_clk`` tree must keep neighbouring nodes within the same 40 ps as ``clk``.
 
 ``ring_rst_n`` resets the ring side of one node. It may assert at any time, and each node releases it through its own two-stage synchronizer, so one reset net can serve every node of a ring. Its path inside the block is bounded to one ``ring_clk`` period. From the second ``ring_clk`` edge after ``ring_rst_n`` falls, a node drives ``ring_out_valid`` low and drops what arrives, so a reset of all nodes empties the ring. If E is the first edge at which a node samples ``ring_rst_n`` high, the node accepts words from edge E + 3. Nodes that see the release one edge apart come out one cycle apart, so the master should wait at least four ``ring_clk`` cycles after the release before it sends.
 
@@ -418,7 +465,7 @@ Every flip-flop is a scan flip-flop except the 12 stages of the block's six sync
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``rst_n`` and ``ring_rst_n`` high, and run ``clk`` and ``ring_clk`` at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so in test the reset pins act on the flip-flops directly. The clock gates take ``scan_en`` as their test enable, so the gated branches shift too. The scan flip-flop has only an inverting output, so each stage of a chain inverts. A bit at ``scan_in`` appears at ``scan_out`` after as many shifts as the chain has flip-flops, inverted when that number is odd, which the last column shows.
 
-The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,301.8 ps of setup slack at SS in the base (5,301.7 ps in the clock raise), and the same hold slack as the ``func`` mode, on the same scan hops. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly, and ``make raise-targets`` on the same build did so on the clock raise's netlist.
+The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,236.3 ps of setup slack at SS in both revisions, and the same hold slack as the ``func`` mode, on the same scan hops. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly, and ``make raise-targets`` on the same build did so on the clock raise's netlist.
 
 The flow sizes the tree of ``scan_en`` to some 6,500 pins by the design rules only, and sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode. The tester must therefore leave at least one shift cycle between a change of either pin and the next clock edge. Capture is not a separate mode. Sign-off times ``func`` with both pins at 0 and ``shift`` with both at 1, so capture timing with ``scan_mode`` high has not been checked.
 
@@ -449,22 +496,22 @@ Sign-off measures the block's static drop from its M9 pins, with all 21 straps o
      - 11.81 mV (1.69%)
      - 67.5%
    * - VSS, base
-     - 8.95 mV (1.28%)
+     - 8.98 mV (1.28%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.55 mV (1.22%)
-     - 48.8%
+     - 8.52 mV (1.22%)
+     - 48.7%
    * - VDD, clock raise
      - 5.85 mV (0.84%)
      - SALU 1 counter regfile (174.9, 18.0)
      - 11.65 mV (1.66%)
      - 66.6%
    * - VSS, clock raise
-     - 9.32 mV (1.33%)
+     - 9.35 mV (1.34%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.18 mV (1.17%)
-     - 46.7%
+     - 8.15 mV (1.16%)
+     - 46.6%
 
-The clock raise has the same grid and 70 more buffers, and its drop is larger mainly because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
+The clock raise has the same grid and 3 more buffers, and its drop is larger because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
 
 Power on the workload
 ---------------------
@@ -481,19 +528,19 @@ Sign-off takes the power of the routed netlist with its parasitics at TT in the 
      - 82.27
      - 83.89
    * - Combinational logic
-     - 8.76
-     - 8.94
+     - 8.77
+     - 8.95
    * - Sequential cells
      - 3.91
      - 4.00
    * - Clock tree
-     - 2.94
-     - 3.01
+     - 2.92
+     - 3.00
    * - Total
-     - 97.88
-     - 99.84
+     - 97.87
+     - 99.83
 
-Leakage is 1.52 mW of the total in both revisions, since the clock raise adds only 70 small buffers. The base run uses 1,091.4 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.9 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
+Leakage is 1.52 mW of the total in both revisions, since the clock raise adds only 3 small buffers. The base run uses 1,091.3 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.8 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
 
 Hand-off views
 ==============
@@ -526,8 +573,8 @@ Hand-off views
      - ``mau_SS.spef``, ``mau_TT.spef``, ``mau_FF.spef``
      - Flat chip timing with the block's wires, taken from sign-off's extraction of each corner. The kit has one set of extraction rules, so the three files carry the same extraction and differ at most in their date line
    * - SDC
-     - ``constraints/mau.sdc``, ``constraints/func.sdc``, ``constraints/shift.sdc``, and ``eco/func.sdc`` for the clock raise
-     - The block's constraints by mode, which carry the budgets above. They keep their repository folders, because the clock raise's ``func`` mode reads the base files from ``../constraints``. Its ``shift`` mode is the base's. They read the mean-arrival helper of the ``signoff`` installation
+     - ``mau_func_SS.sdc``, ``mau_func_TT.sdc``, ``mau_func_FF.sdc``, and the same for ``shift``
+     - The block's constraints by mode and corner, which carry the budgets above. ``flow/handoff_sdc.tcl`` writes them from the project's SDC as sign-off reads it, with each budget's reference register resolved to its clock arrival at that corner, so each file reads on its own and names the SPEF it pairs with. Every exception keeps its written reason
    * - Sign-off configuration
      - ``signoff/mau.toml``, ``signoff/mau_eco.toml``
      - What judged each revision, with its limits. Both are kept in the repository rather than copied into ``build/handoff``
@@ -537,7 +584,7 @@ The Liberty views are written from each revision's implementation constraints, w
 Read-back
 ---------
 
-``make handoff`` and ``make handoff-check`` ran on both revisions of the run at a49ed17, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell) as it should. The read-back of each revision found the following.
+``make handoff`` and ``make handoff-check`` ran on both revisions of the build of record "Release 1.2", with the parasitics of their ``--record`` runs, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell, a written SDC with one output budget 10 ps higher) as it should. The read-back of each revision found the following.
 
 .. list-table::
    :header-rows: 1
@@ -549,19 +596,21 @@ Read-back
    * - Liberty, SS and FF
      - one cell, 1,182 pins, 591 setup and 591 hold arcs, ``clk`` and ``ring_clk`` as clock pins
    * - Netlist
-     - 81,011 instances and 82,311 nets in the base, 81,081 and 82,381 in the clock raise, 1,180 ports
+     - 81,302 instances and 82,608 nets in the base, 81,305 and 82,611 in the clock raise, 1,180 ports
    * - SDC
-     - ``func`` at 925.9 ps in the base and 888.9 ps in the clock raise, ``ring_clk`` at 5,000 ps, ``shift`` at 10,000 ps on both clocks
+     - six files for each revision, ``func`` at 925.9 ps in the base and 888.9 ps in the clock raise, ``ring_clk`` at 5,000 ps, ``shift`` at 10,000 ps on both clocks. Each file, read in a session that cannot reach the sign-off installation, gives the same setup and hold slack as the project's SDC at every endpoint inside the block and at every port, to 0.001 ps, at its corner and in its mode
    * - SPEF
-     - 442 drivers unannotated and none partly, at each corner, as OpenROAD reports it. They are the tree builder's 434 dummy loads and eight clock-tree buffers, each with no load on its output (see `Known weaknesses`_). Sign-off's own check of the same extraction found every loaded net annotated (0 of 82,303 in the base)
+     - 428 drivers unannotated and none partly, at each corner, as OpenROAD reports it. They are the tree builder's 428 dummy loads, which drive nothing by design. Sign-off's own check of the same extraction found every loaded net annotated
    * - GDS
-     - top cell ``mau`` of 161 cells, bounding box (0, 0) to (226.422, 174.960) um, 42 layers
+     - top cell ``mau`` of 163 cells, bounding box (0, 0) to (226.422, 174.960) um, 42 layers
 
-The two revisions have the same abstract LEF, and their Liberty views give the same clock insertion delays to 0.1 ps. Their netlists, SPEF and GDS differ by the clock raise's 70 delay cells and the 137 nets on them.
+The two revisions have the same abstract LEF. Their netlists, SPEF and GDS differ by the clock raise's 3 delay cells and the 6 nets on them.
 
 Known weaknesses
 ================
 
-Eight clock-tree buffers drive nothing, in both revisions. The flow's leaf script moved every register of eight small leaves (five of ``u_control.u_table_engine.token_clk``, two of ``u_control.config_clk`` and one of ``clk_regs``) to new leaf buffers and left the old leaf buffers in place. They load the tree like one more sink each and use a little clock power, and they do nothing else. The base's scripts are frozen and an ECO round may not remove cells, so they stay.
+Flat timing costs the base's worst hold path nothing at FF, and its margin alone is +14.6 ps. Other paths that launch and capture on the two clock roots that part at the ``clk`` pin lose about 1.2 ps when the chip's driver slows the pin's slew, as the base's worst path of release 1.1 did. A chip driver weaker than the SDC's ``BUFx4`` costs those paths more.
 
-The base's worst hold slack at FF, +3.7 ps, is small for a block that the chip times flat (see `Slack and hold margin`_).
+The scan hops between stages are the tightest paths across the boundary in setup. On M4 in place of M6 the clock raise of release 1.1 missed on them at SS (see `Timing between abutted stages`_), and the delivered revisions have not been timed that way.
+
+The port registers on ``ring_clk`` number 116, where release 1.1 counted 118, in sign-off and in the project's ``clocks.tcl`` alike. The two that left the count have not been looked at.

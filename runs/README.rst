@@ -307,3 +307,53 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 0 untouched nets changed
      - 9,519
      - `Release 1.1 <2026-12-21-release-1-1.rst>`_
+   * - flat timing of two abutted stages, release 1.1's sign-off folders
+     - 9b2fa8e
+     - make flat (OpenSTA, not a sign-off check): FLAT PASS at +-40 ps of skew
+     - +49.22 flat, +49.27 alone (base, SS)
+     - 0
+     - +2.46 flat, +3.70 alone (base, FF)
+     - not measured
+     - not applicable
+     - 9,491
+     - `Release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - base ECO stage on the 1.1 base, sign-off's budgets and parasitics, 15 ps aim
+     - dd10b42 (scratch build folder)
+     - repair, incremental route, GDS; sign-off --only corners,parasitics,slack
+     - +49.2 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed
+     - not measured
+     - `Release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - routed base of the clean build, leaves without dead buffers
+     - 86aa7de
+     - make signoff from an empty build folder, to the routed base's GDS; ECO stage route stopped on 2 shorts
+     - +52.4 (ECO stage's view of sign-off's extraction, SS)
+     - 0
+     - +5.5 (the same, FF)
+     - 0
+     - 0 router violations
+     - 9,489
+     - `Release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - delivered base: ECO stage with 20 ps hold aim and route retry
+     - a318d53 (build resumed at 9061ef3, 2ab8ad6, a318d53)
+     - ECO stage to GDS; signoff --record from a318d53; own targets
+     - +52.4 (sign-off, SS)
+     - 0
+     - +14.6 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs and routing pass
+     - 9,518
+     - `Release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - clock raise on the delivered base
+     - a318d53
+     - rounds 1 and 2 to GDS; signoff --record from a318d53; own raise targets
+     - +16.4 at 888.9 ps (sign-off, SS)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
+     - 9,518
+     - `Release 1.2 <2026-12-22-release-1-2.rst>`_

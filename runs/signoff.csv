@@ -3,33 +3,33 @@ mau,bench_latency_cycles,7
 mau,bench_vector_rate_pct,100
 mau,bench_window_end_ns,10117
 mau,bench_window_start_ns,8215
-mau,cell_area_um2,9490.6
+mau,cell_area_um2,9517.91
 mau,core_area_um2,38752.5
 mau,die_area_um2,39614.8
 mau,excepted_endpoints,372
 mau,exceptions,9
-mau,hold_slack_ns,0.003698
+mau,hold_slack_ns,0.014613
 mau,max_delays_ns,15.9259
 mau,period_ns,0.9259
-mau,power_mw,97.875
-mau,setup_slack_ns,0.049269
+mau,power_mw,97.8661
+mau,setup_slack_ns,0.05235
 mau,synth_cells,66484
 mau,timed_endpoints,29688
-mau,wire_length_um,722235
+mau,wire_length_um,721385
 mau_eco,bench_latency_cycles,7
 mau_eco,bench_vector_rate_pct,100
 mau_eco,bench_window_end_ns,10117
 mau_eco,bench_window_start_ns,8215
-mau_eco,cell_area_um2,9497.75
+mau_eco,cell_area_um2,9518.22
 mau_eco,core_area_um2,38752.5
 mau_eco,die_area_um2,39614.8
-mau_eco,excepted_endpoints,462
-mau_eco,exceptions,12
-mau_eco,hold_slack_ns,0.015001
+mau_eco,excepted_endpoints,372
+mau_eco,exceptions,9
+mau_eco,hold_slack_ns,0.019431
 mau_eco,max_delays_ns,15.8889
 mau_eco,period_ns,0.8889
-mau_eco,power_mw,99.8437
-mau_eco,setup_slack_ns,0.013366
+mau_eco,power_mw,99.831
+mau_eco,setup_slack_ns,0.01645
 mau_eco,synth_cells,66484
 mau_eco,timed_endpoints,29688
-mau_eco,wire_length_um,722406
+mau_eco,wire_length_um,721392

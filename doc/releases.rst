@@ -1,0 +1,27 @@
+=====================
+Jacana-MAU Releases
+=====================
+
+Each release is one commit of this repository. Its databases, views and figures come from a ``make signoff`` of that commit, or of the earlier commit that its run record names, from an empty build folder. The commit is also tagged ``vX.Y`` where the tags are kept, but the hash is what identifies a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Release
+     - Commit
+     - Base, 1.08 GHz
+     - Clock raise, 1.125 GHz
+   * - 1.0
+     - d915b98
+     - Signed off (``SIGNOFF PASS`` in the record and release runs), from the build at d3e91f6. Hold at FF +3.7 ps.
+     - Not signed off. Round 1 swapped no cell, so the revision equalled the base and sign-off's ``frozen`` check could not run. Record "Release 1.0".
+   * - 1.1
+     - 87bd139
+     - Signed off, byte for byte the base of release 1.0. Hold at FF +3.7 ps. Record "Release 1.1".
+     - Signed off, with round 2 (70 delay cells, hold at FF +15.0 ps). Record "Release 1.1".
+   * - 1.2
+     - not yet marked
+     - Built and signed off in the build of record "Release 1.2" (``--record`` runs), with hold at FF +14.6 ps after the base's ECO stage. The release waits for one clean ``make signoff`` of its final commit and its ``--release`` runs.
+     - Built and signed off in the same build (``--record`` run), hold at FF +19.4 ps.
+
