@@ -6,7 +6,7 @@ Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingre
 
 The base is delivered after its ECO stage, which repairs hold on the routed base against sign-off's budgets and extraction and keeps every wire that it does not touch. The figures on this page come from the build of run record "Release 1.2": ``make signoff`` from an empty build folder at commit 86aa7de to the routed base, resumed at commit a318d53 through the ECO stage and the clock raise, and ``signoff run --record`` of each revision on that build. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
-Both revisions sign off on that build (``SIGNOFF PASS`` in both record runs), and the project's own targets of both revisions (cell count, cells that drive nothing, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed. Release 1.2 is not yet marked, because its one clean ``make signoff`` and its ``--release`` runs are still to run. *Jacana-MAU Releases* lists the releases by commit.
+Both revisions sign off on that build (``SIGNOFF PASS`` in the record and release runs of both), and the project's own targets of both revisions (cell count, cells that drive nothing, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed. Release 1.2 is not yet marked, because its one clean ``make signoff`` is still to run. *Jacana-MAU Releases* lists the releases by commit.
 
 The base's ECO stage added 290 cells (285 delay cells and 5 buffers for slew) and moved no cell of the routed base. Only the 569 nets on them were routed again. The clock raise is the delivered base after two ECO rounds. Round 1 (Vt swaps) found setup met at 888.9 ps and swapped no cell. Round 2 added 3 delay cells (``HB4xp67``) for a hold slack of 18 ps, moved no cell, and routed 6 nets again. The pins, power grid, clock tree and scan chains are therefore the same in both revisions. Where the two revisions share a figure, it is given once.
 

@@ -22,6 +22,6 @@ Each release is one commit of this repository. Its databases, views and figures 
      - Signed off, with round 2 (70 delay cells, hold at FF +15.0 ps). Record "Release 1.1".
    * - 1.2
      - not yet marked
-     - Built and signed off in the build of record "Release 1.2" (``--record`` runs), with hold at FF +14.6 ps after the base's ECO stage. The release waits for one clean ``make signoff`` of its final commit and its ``--release`` runs.
-     - Built and signed off in the same build (``--record`` run), hold at FF +19.4 ps.
+     - Built and signed off in the build of record "Release 1.2" (``--record`` and ``--release`` runs), with hold at FF +14.6 ps after the base's ECO stage. The release waits for one clean ``make signoff`` of its final commit.
+     - Built and signed off in the same build (``--record`` and ``--release`` runs), hold at FF +19.4 ps.
 

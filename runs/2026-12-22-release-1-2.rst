@@ -89,7 +89,7 @@ A script stopped ``make signoff`` once the clock raise's GDS was written, before
 Sign-off
 ========
 
-``signoff run --record`` of each revision ran from the repository at commit a318d53 (working tree with this record's documents) on the build, one after the other, each beside the other's ECO work: the base from 01:25 to 01:44, the clock raise from 01:45 to 02:06. Both ended ``SIGNOFF PASS``, the base with 28 checks passed and the clock raise with 29, ``frozen`` among them against the delivered base (ports, logic, pins, pin order, outline and clock tree unchanged). ``runs/signoff.csv`` holds their figures.
+``signoff run --record`` of each revision ran from the repository at commit a318d53 (working tree with this record's documents) on the build, one after the other, each beside the other's ECO work: the base from 01:25 to 01:44, the clock raise from 01:45 to 02:06. Both ended ``SIGNOFF PASS``, the base with 28 checks passed and the clock raise with 29, ``frozen`` among them against the delivered base (ports, logic, pins, pin order, outline and clock tree unchanged). ``runs/signoff.csv`` holds their figures. ``signoff run --release`` of both then ran side by side from commit 3131942 on the same build: ``SIGNOFF PASS`` with 29 checks for the base and 30 for the clock raise.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Hand-off
 Not run or not checked
 ======================
 
-* No single ``make signoff`` of one commit ran through on this build, and the ``--release`` runs were not run. Release 1.2 is not marked.
+* No single ``make signoff`` of one commit ran through on this build, so release 1.2 is not marked.
 * The hand-off read-back ran on the views written from the record runs' extraction.
 * ``make signoff`` was stopped before its own sign-offs, so its xcheck, targets, flat and proof steps did not run inside it. ``make xcheck`` (``XCHECK PASS``), ``targets``, ``targets-bad``, ``flat-base``, ``flat-raise``, ``flat-bad`` and the hand-off targets ran by hand on the build.
 * The flat analysis is the project's own OpenSTA model, not a sign-off check. TT was not timed flat.

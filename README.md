@@ -8,9 +8,9 @@ Jacana-MAU is one match-action stage of a 12.8 Tb/s switch pipeline, placed 192 
 
 Release 1.1 is commit 87bd139 and release 1.0 is commit d915b98 (*Jacana-MAU Releases*). Release 1.2 is not yet marked, because its one clean `make signoff` has not yet run through (see below).
 
-The figures below come from the build of record "Release 1.2" in `runs/`. It started as `make signoff` from an empty build folder at commit 86aa7de and ran to the routed base's GDS. The base's ECO stage then stopped three times in its incremental route, and `make signoff` resumed in the same folder at commits 9061ef3, 2ab8ad6 and a318d53. Of the commits in between, these three change that route (`flow/eco_route_run.tcl`, `flow/eco_route.tcl`, `flow/eco.mk`, `flow/eco_raise.mk`) and the others add own scripts that no stage reads. It built the delivered base and the clock raise to GDS. The two sign-offs are the `signoff run --record` runs of the repository at a318d53 on that build, the own targets ran with `make targets` there, and the flat timing, hand-off views and proofs as the record says.
+The figures below come from the build of record "Release 1.2" in `runs/`. It started as `make signoff` from an empty build folder at commit 86aa7de and ran to the routed base's GDS. The base's ECO stage then stopped three times in its incremental route, and `make signoff` resumed in the same folder at commits 9061ef3, 2ab8ad6 and a318d53. Of the commits in between, these three change that route (`flow/eco_route_run.tcl`, `flow/eco_route.tcl`, `flow/eco.mk`, `flow/eco_raise.mk`) and the others add own scripts that no stage reads. It built the delivered base and the clock raise to GDS. The sign-offs are the `signoff run --record` and `--release` runs of the repository at a318d53 and 3131942 on that build, the own targets ran with `make targets` there, and the flat timing, hand-off views and proofs as the record says.
 
-Both revisions sign off on that build: the base's `--record` run ended `SIGNOFF PASS` with 28 checks passed, the clock raise's `--record` run `SIGNOFF PASS` with 29 checks passed, `frozen` among them against the delivered base. The `--release` runs have not been run on it.
+Both revisions sign off on that build: the base's `--record` run ended `SIGNOFF PASS` with 28 checks passed and its `--release` run `SIGNOFF PASS` with 29, the clock raise's `--record` run `SIGNOFF PASS` with 29 checks passed, `frozen` among them against the delivered base, and its `--release` run `SIGNOFF PASS` with 30.
 
 | Target | Specification | Base, 1.08 GHz | Clock raise, 1.125 GHz | Source |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config
 Closed: the specification and interface, the design review table (R1 to R30, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees with no emptied tree buffer left behind (reviews R20 and R26), the base's ECO stage timed on sign-off's budgets and extraction with 20 ps of hold aim, so that the base keeps its hold margin for flat chip timing (R24, R25), an incremental route for ECO rounds that keeps every untouched wire (R19), the clock raise to 1.125 GHz from the delivered base within its ECO budget, the ring pins in bit order, the flat timing of two abutted stages, a proof that the surviving mutant changes no port in functional use (R29), hand-off views of both revisions with a standalone SDC for each mode and corner and their read-back (R27), and the integration notes.
 
 Open:
-- Release 1.2 has no single clean `make signoff` yet. The build above resumed three times in its ECO stage while the route's retry was fixed, and its sign-offs are record runs from a later commit. A `make signoff` of the final commit from an empty build folder, its `--release` runs and the release mark are the next step.
+- Release 1.2 has no single clean `make signoff` yet. The build above resumed three times in its ECO stage while the route's retry was fixed, and its sign-offs are record runs from a later commit. A `make signoff` of the final commit from an empty build folder and the release mark are the next step.
 - One mutant survives in every draw: the SALU counter regfile's read enable stuck high. `make mutant-proof` proves by k-induction that it changes no port while `scan_en` is low, and shows that it can reach the ports when `scan_en` rises with a counter read in flight. The bench may not drive scan in functional tests, so no test kills it, and it stays listed as a survivor.
 - The flat timing (`make flat`) is the project's own model of two abutted stages, with a fixed clock skew and M6 chip wiring for the ring and scan hops. It does not replace the chip's flat timing with its own tree and extraction. On M4 the scan hops of release 1.1's clock raise missed setup at SS, so the integration notes ask for M6 or above.
 - The port registers on `ring_clk` number 116 in sign-off and in `clocks.tcl`, against 118 in release 1.1. The two that left the count have not been looked at.
