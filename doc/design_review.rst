@@ -197,7 +197,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Releases were marked by tags alone, which do not reach every clone.
      - low
      - The README and *Jacana-MAU Releases* give each release's commit hash. Tags are kept too.
-     - *Jacana-MAU Releases* lists 1.0, 1.1 and 1.2. Done.
+     - *Jacana-MAU Releases* lists 1.0, 1.1 and 1.2, release 1.2 at dbab2f5 after its clean build (record "Release 1.2, clean build"). Done.
    * - R29
      - One mutant survives every draw of sign-off's mutants check: the SALU counter regfile's read enable stuck high. It changes only how often the regfile is read.
      - low

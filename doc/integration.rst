@@ -613,4 +613,4 @@ Flat timing costs the base's worst hold path nothing at FF, and its margin alone
 
 The scan hops between stages are the tightest paths across the boundary in setup. On M4 in place of M6 the clock raise of release 1.1 missed on them at SS (see `Timing between abutted stages`_), and the delivered revisions have not been timed that way.
 
-The port registers on ``ring_clk`` number 116, where release 1.1 counted 118, in sign-off and in the project's ``clocks.tcl`` alike. The two that left the count have not been looked at.
+The port registers on ``ring_clk`` number 116, where release 1.1 counted 118, in sign-off and in the project's ``clocks.tcl`` alike. No register left the design: the count takes in each scan chain's first and last flip-flops, and the chains are stitched after the clock tree with their ends among the flip-flops nearest the mean arrival. In release 1.1 the ``ring_clk`` chain began at ``u_ring.request_address[11]`` and ended at ``u_ring.request_address[7]``, which face no other port. On the 1.2 tree it begins at ``u_ring.ring_out_valid`` and ends at ``u_ring.word_valid``, which already face ``ring_out_valid`` and ``ring_in_valid``, so two fewer registers count. The lists of both releases' routed bases, traced from the ports as ``clocks.tcl`` does, differ in these two chains' ends alone (and on ``clk`` in one chain's first flip-flop, ``u_execute.vector_out[190]`` against ``[188]``, which leaves that count at 1,047).

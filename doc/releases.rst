@@ -21,7 +21,6 @@ Each release is one commit of this repository. Its databases, views and figures 
      - Signed off, byte for byte the base of release 1.0. Hold at FF +3.7 ps. Record "Release 1.1".
      - Signed off, with round 2 (70 delay cells, hold at FF +15.0 ps). Record "Release 1.1".
    * - 1.2
-     - not yet marked
-     - Built and signed off in the build of record "Release 1.2" (``--record`` and ``--release`` runs), with hold at FF +14.6 ps after the base's ECO stage. The release waits for one clean ``make signoff`` of its final commit.
-     - Built and signed off in the same build (``--record`` and ``--release`` runs), hold at FF +19.4 ps.
-
+     - dbab2f5
+     - Signed off (``SIGNOFF PASS`` in ``make signoff`` and in the record and release runs), from one ``make signoff`` of dbab2f5 from an empty build folder. The delivered base is the routed base after its ECO stage; hold at FF +14.6 ps, and +14.61 ps in flat timing of two abutted stages. Records "Release 1.2" and "Release 1.2, clean build".
+     - Signed off in the same build and runs, hold at FF +19.4 ps, setup +16.4 ps at 888.9 ps.

@@ -189,4 +189,4 @@ Not run or not checked
 * The hand-off read-back ran on the views written from the record runs' extraction.
 * ``make signoff`` was stopped before its own sign-offs, so its xcheck, targets, flat and proof steps did not run inside it. ``make xcheck`` (``XCHECK PASS``), ``targets``, ``targets-bad``, ``flat-base``, ``flat-raise``, ``flat-bad`` and the hand-off targets ran by hand on the build.
 * The flat analysis is the project's own OpenSTA model, not a sign-off check. TT was not timed flat.
-* The two port registers on ``ring_clk`` that sign-off and ``clocks.tcl`` no longer count (116 against 118) have not been looked at.
+* The two port registers on ``ring_clk`` that sign-off and ``clocks.tcl`` no longer count (116 against 118) were looked at after this record, in the record "Release 1.2, clean build": the ``ring_clk`` scan chain now starts and ends on registers that face ring ports anyway.

@@ -357,3 +357,23 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
      - 9,518
      - `Release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - release 1.2: clean build of the delivered base
+     - dbab2f5
+     - make signoff from an empty build folder in a new clone, to GDS, sign-off and own scripts; signoff --record and --release
+     - +52.4 (sign-off, SS)
+     - 0
+     - +14.6 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs and routing pass
+     - 9,518
+     - `Release 1.2, clean build <2026-12-22-release-1-2-clean.rst>`_
+   * - release 1.2: clean build of the clock raise
+     - dbab2f5
+     - the same make signoff; signoff --record and --release
+     - +16.4 at 888.9 ps (sign-off, SS)
+     - 0
+     - +19.4 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
+     - 9,518
+     - `Release 1.2, clean build <2026-12-22-release-1-2-clean.rst>`_
