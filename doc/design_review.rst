@@ -201,7 +201,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
    * - R29
      - One mutant survives every draw of sign-off's mutants check: the SALU counter regfile's read enable stuck high. It changes only how often the regfile is read.
      - low
-     - No test can see it at the ports, so the design and the draw stay as they are. ``make mutant-proof`` proves by k-induction that the mutated SALU gives the same result and the same read data after every requested read, and that the control unit takes counter read data only after a read, with ``scan_en`` low.
+     - With ``scan_en`` low no test can see it at the ports. It reaches them only when ``scan_en`` rises with a counter read in flight, which opens the clock gates in the RTL; sign-off runs every bench run on the netlist as well, where ``scan_en`` shifts the chains instead, and the interface holds ``scan_en`` at 0 in functional use, so no bench run can raise it. The design and the draw stay as they are. ``make mutant-proof`` proves by k-induction that the mutated SALU gives the same result and the same read data after every requested read, and that the control unit takes counter read data only after a read, with ``scan_en`` low.
      - Both proofs pass (3 min 50 s), and ``make mutant-proof-bad`` shows the read enable stuck low failing and the capture property failing once ``scan_en`` may rise. The mutant stays a listed survivor, since no test kills it. Open.
    * - R30
      - Sign-off counted 12 exceptions and 462 excepted endpoints in the clock raise against 9 and 372 in the base, because ``eco/func.sdc`` restated the base's three ``set_max_delay`` bounds at the raised period after reading them.
