@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=match",
       "+test=alu",
+      "+test=signed",
       "+test=salu",
       "+test=table",
       "+test=starve",

@@ -168,9 +168,37 @@ An operand select of 0 to 15 names that container of the incoming vector, 16 act
    * - 9
      - MAX
      - unsigned maximum of A and B
-   * - 10 to 15
+   * - 10
+     - SMIN
+     - signed minimum of A and B (metal stepping 1), else reserved
+   * - 11
+     - SMAX
+     - signed maximum of A and B (metal stepping 1), else reserved
+   * - 12 to 15
      - reserved
      - container unchanged, as NOP
+
+SMIN and SMAX take A and B as two's-complement 32-bit numbers. They exist only in metal stepping 1. In the base stepping and the clock raise, opcodes 10 and 11 are reserved and leave the container unchanged, as NOP. Software tells the steppings apart by the version in ``IDENT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Clock
+     - Opcodes
+     - ``IDENT`` version
+   * - Base
+     - 1.08 GHz
+     - 0 to 9
+     - 0x01
+   * - Clock raise
+     - 1.125 GHz
+     - 0 to 9
+     - 0x01
+   * - Metal stepping 1
+     - 1.125 GHz
+     - 0 to 11
+     - 0x11
 
 Ring words
 ==========
@@ -246,7 +274,7 @@ Ring registers
      - Reset
    * - 0x0000
      - ``IDENT``
-     - 31:16 0x4A4D, 15:8 version 0x01, 7:0 ``ALU_SLOTS``
+     - 31:16 0x4A4D, 15:8 version (0x01, or 0x11 in metal stepping 1), 7:0 ``ALU_SLOTS``
      - constant
    * - 0x0001
      - ``RING_STATUS``

@@ -8,6 +8,8 @@ What the stage does, as seen at its ports and registers, is given in *Jacana-MAU
 
 The RTL is frozen at commit da9a2b5, and the outline with it. From there on an RTL change needs a reason from a report, a design review finding or a failing test, named in its commit message and in the run record or the review table.
 
+The block has three steppings. The base stepping runs at 1.08 GHz. The clock raise is a timing ECO of the base's routed database, at 1.125 GHz, with the same function. Metal stepping 1 is a functional ECO of the clock raise's database that changes only wires and vias: it adds the signed compares SMIN and SMAX and reads version 0x11 in ``IDENT``. The RTL builds the base and the clock raise as it is, and metal stepping 1 with the define ``MAU_SIGNED_MINMAX``. Which stepping has which instruction set is given in *Jacana-MAU Interface*.
+
 Pipeline
 ========
 
@@ -41,6 +43,8 @@ Cycle n is the logic between rising edge n and edge n + 1 of ``clk``, counted fr
    * - 6
      - ALU: add, subtract, logic, min, max, result select
      - ``phv_out_valid``, ``phv_out_data``
+
+In metal stepping 1, cycle 4 registers SMIN and SMAX (opcodes 10 and 11) as MIN and MAX with a signed flag for the slot. Cycle 5 inverts the sign bits of both operands of a signed slot and registers the flag again, so that the unsigned compare of cycle 6 orders them as two's-complement numbers, and cycle 6 inverts the sign bit of the result back. This costs one gate in each of the cycle 5 and cycle 6 paths of the sign bits, and two flip-flops for each slot, which the spare cells provide.
 
 The PHV is delayed in registers from cycle 0 to cycle 4. Each stage's data registers sit behind one clock gate enabled by that stage's valid bit, so they hold their value in bubbles and ``phv_out_data`` keeps its last vector.
 
@@ -190,3 +194,44 @@ The west strip, about 40 um wide, holds the input register, the crossbar and the
 ``phv_in`` is on the west edge and ``phv_out`` on the east edge, bit n of each at the same height, so that stages abut. Clocks, resets, the ring and the scan ports are on the south edge.
 
 Signals use M1 to M7. M8 and M9 carry only power, as wide straps, with the block's supply pins on M9. M5 straps over each macro join its M4 supply pins. The static IR-drop budget is 2.5% of each rail, 17.5 mV at 0.7 V, with 5 mW for each 256x128 or 64x256 macro and 3 mW for each 256x64 or 128x64 macro. The block's drop is measured from its own M9 pins. The drop of the chip's bumps and top grid adds to it, so chip integration must budget that part above the block.
+
+Spare cells
+===========
+
+The base holds spare cells, so that a late functional fix can be made in metal alone, without new base-layer masks. They are put in after global placement by the flow, in clusters beside the logic that is likeliest to change. Each cluster is placed at the centre of its reference cells and legalized with the rest. The ALU slots have three clusters each, because a change of an opcode touches the instruction register, the operand registers and the output register, which are up to 80 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 44 16
+
+   * - Cluster
+     - Placed beside
+     - Contents
+     - Cells
+   * - decode, one per slot
+     - the slot's opcode field in the instruction register (cycle 4)
+     - INVx2 (2), NAND2x1, NOR2x1 (2), AND2x2 (2), OR2x2, AO21x2, OA21x2, XNOR2x1, one flip-flop
+     - 12 + 3 ties
+   * - operand, one per slot
+     - the slot's opcode register and the sign bits of its operand registers (cycle 5)
+     - XNOR2x2 (2), XOR2x2, INVx2, NAND2x1, NOR2x1, AO21x2, BUFx4, one flip-flop
+     - 9 + 2 ties
+   * - result, one per slot
+     - the top byte of the slot's result in the output register (cycle 6)
+     - XOR2x2, XNOR2x2, INVx2, NAND2x1
+     - 4 + 1 tie
+   * - control, table, salu0, salu1, match
+     - the register ring's core side, the table engine, each SALU, the match unit
+     - XOR2x1, XNOR2x1, INVx2 (2), NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x2, OA21x2, two flip-flops
+     - 12 + 3 ties
+   * - ring
+     - the ring node
+     - AND5x1 (4), AND4x1 (3), OR2x2 (2), INVx2 (2), NAND2x1, NOR2x1, XOR2x1, AO21x2, two flip-flops
+     - 17 + 7 ties
+
+That is 42 clusters with 377 spare cells, 36 of them flip-flops, and 94 tie cells, 471 cells in all. The ring's cluster holds wide ANDs because its register decode reads 23 bits (kind, hop and address). The plan was sized from metal stepping 1, which takes 7 gates and 2 flip-flops in each of the 12 slots and 7 gates in the ring, 115 cells, and leaves about two thirds of every kind of cluster for the next fix. With the spares the block stays under its ceiling of 82,318 cells.
+
+The gates are SLVT, because a patch lands on paths that were closed without it, and the flip-flops are LVT (DFFHQNx1) like the design's. Every gate input and flip-flop data input is tied low through a tie cell (TIELOx1) that drives at most eight of them, and every output is left open. The gates and tie cells are ``dont_touch``, so that the flow's repair leaves them alone. The flip-flops are not, since a ``dont_touch`` flip-flop stops the tree builder. Each is clocked from the clock net of a reference register of its cluster (the slot's instruction register bit 1, or opcode register bit 0, or the first register of the unit), so the tree is built with it as a sink, and a fix that uses it changes no clock wire. They cost a clock pin each on trees of some thousand sinks. They are not in the scan chains, so logic that a fix hangs on a spare flip-flop is not scan tested.
+
+Spare cells are named ``spare_<cluster>_<cell>_<n>``, for example ``spare_operand3_xnor2x2_1``, and their tie cells and tie nets ``spare_<cluster>_tie<n>``. The own cell count counts them apart from cells that drive nothing.
+

@@ -73,7 +73,7 @@ export MACRO_ROWS_HALO_Y = 2
 # and spreads them; at a density of 0.55 the hot spot's estimated congestion falls.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Setup repair after placement aims 40 ps above zero, the margin that the clock raise

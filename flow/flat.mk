@@ -1,9 +1,10 @@
 # Flat timing of two abutted stages of each revision, on sign-off's netlist and parasitics.
-# It is the project's own analysis, not a sign-off check. Run after the sign-off of both
-# revisions (make signoff), which writes the layout and parasitics that it reads.
+# It is the project's own analysis, not a sign-off check. Run after the sign-off of every
+# revision (make signoff), which writes the layout and parasitics that it reads.
 
 FLAT_BASE ?= $(SIGNOFF_OUT)/mau
 FLAT_RAISE ?= $(SIGNOFF_OUT)/mau_eco
+FLAT_METAL ?= $(SIGNOFF_OUT)/mau_metal
 FLAT_OUT ?= build/flat
 FLAT_STA = sta -threads 4 -no_splash -exit
 FLAT_CORNERS = SS FF
@@ -19,10 +20,12 @@ FLAT_ALLOWED ?= 40
 # Each revision's sign-off folder, and each mode with its SDC
 FLAT_DIR_base = $(FLAT_BASE)
 FLAT_DIR_raise = $(FLAT_RAISE)
+FLAT_DIR_metal = $(FLAT_METAL)
 FLAT_MODES_base = func constraints/func.sdc shift constraints/shift.sdc
 FLAT_MODES_raise = func eco/func.sdc shift constraints/shift.sdc
+FLAT_MODES_metal = $(FLAT_MODES_raise)
 
-.PHONY: flat flat-base flat-raise flat-bad
+.PHONY: flat flat-base flat-raise flat-metal flat-bad
 
 # One revision: the pair's netlist and top parasitics, then each corner and mode alone
 # and flat, each in a session of its own. Every session runs even when one before it
@@ -55,19 +58,21 @@ flat_revision = ( status=0; out=$(7)/$(1); rm -rf $$out; mkdir -p $$out; \
 # $(call flat_verdict,OUT,REVISIONS,SUMMARY)
 flat_verdict = tclsh scripts/flat/verdict.tcl $(1) $(2) > $(1)/$(3); code=$$?; cat $(1)/$(3)
 
-# The two revisions run side by side, at 4 threads and about 2.3 GB each.
+# The three revisions run side by side, at 4 threads and about 2.3 GB each.
 flat:
 	@status=0; mkdir -p $(FLAT_OUT); \
 	$(call flat_revision,base,$(FLAT_DIR_base),$(FLAT_MODES_base),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
 	  > $(FLAT_OUT)/base.log 2>&1 & base_job=$$!; \
 	$(call flat_revision,raise,$(FLAT_DIR_raise),$(FLAT_MODES_raise),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
 	  > $(FLAT_OUT)/raise.log 2>&1 & raise_job=$$!; \
-	wait $$base_job || status=1; wait $$raise_job || status=1; \
-	cat $(FLAT_OUT)/base.log $(FLAT_OUT)/raise.log; \
-	$(call flat_verdict,$(FLAT_OUT),base raise,summary.txt); [ $$code -eq 0 ] || status=1; \
+	$(call flat_revision,metal,$(FLAT_DIR_metal),$(FLAT_MODES_metal),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
+	  > $(FLAT_OUT)/metal.log 2>&1 & metal_job=$$!; \
+	wait $$base_job || status=1; wait $$raise_job || status=1; wait $$metal_job || status=1; \
+	cat $(FLAT_OUT)/base.log $(FLAT_OUT)/raise.log $(FLAT_OUT)/metal.log; \
+	$(call flat_verdict,$(FLAT_OUT),base raise metal,summary.txt); [ $$code -eq 0 ] || status=1; \
 	exit $$status
 
-flat-base flat-raise: flat-%:
+flat-base flat-raise flat-metal: flat-%:
 	@status=0; \
 	$(call flat_revision,$*,$(FLAT_DIR_$*),$(FLAT_MODES_$*),$(FLAT_CORNERS),$(FLAT_SKEWS),$(FLAT_ALLOWED),$(FLAT_OUT)) \
 	  || status=1; \

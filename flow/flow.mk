@@ -86,7 +86,7 @@ $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOORPLAN_ODB)
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS_LAYOUT) do-3_2_place_iop
 
-$(GLOBAL_PLACE_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+$(GLOBAL_PLACE_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(ORFS_LAYOUT) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(GLOBAL_PLACE_ODB) flow/place_repair.tcl

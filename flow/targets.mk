@@ -44,13 +44,13 @@ TARGET_NAMES = cells clocks_slow clocks_fast scan
 targets-bad:
 	mkdir -p $(TARGETS_BAD)
 
-# cells: all SLVT and twice the cells, the added ones driving nothing
+# cells: all SLVT and twice the cells, the added ones driving nothing, one spare fewer
 	$(TARGETS_ENV) ODB=$(TARGETS_ODB) BAD=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) tests/cases/targets/cells_bad.tcl \
 	  > $(TARGETS_BAD)/cells_make.log 2>&1
 	! $(TARGETS_ENV) ODB=$(TARGETS_BAD)/cells.odb FLOORPLAN=$(TARGETS_BAD)/cells.odb $(OPENROAD_BATCH) \
 	  scripts/targets/cells.tcl > $(TARGETS_BAD)/cells.log 2>&1
-	grep -E '^TARGET (utilization_start|slvt_share|placed_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log
-	test $$(grep -c -E '^TARGET (utilization_start|slvt_share|placed_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log) -eq 4
+	grep -E '^TARGET (utilization_start|slvt_share|placed_cells|spare_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log
+	test $$(grep -c -E '^TARGET (utilization_start|slvt_share|placed_cells|spare_cells|dead_cells) .* MISS' $(TARGETS_BAD)/cells.log) -eq 5
 
 # clocks: one port register delayed by a buffer chain. Its new nets have no routes,
 # so parasitics come from placement here.

@@ -35,13 +35,15 @@ ABORT = 0x0131
 WRITE_ENTRY, READ_ENTRY, WRITE_INSTR, READ_INSTR = 1, 2, 3, 4
 WRITE_COUNTER, READ_COUNTER, INIT = 5, 6, 7
 
-# ALU opcodes
-NOP, SET, ADD, SUB, AND, OR, XOR, NOT, MIN, MAX = range(10)
+# ALU opcodes; SMIN and SMAX exist only in the metal stepping
+NOP, SET, ADD, SUB, AND, OR, XOR, NOT, MIN, MAX, SMIN, SMAX = range(12)
 
 # operand selects
 ACTION_0, ACTION_1, SALU_0, SALU_1, ZERO = 16, 17, 18, 19, 20
 
-VERSION = 0x01
+# instruction sets and the IDENT version of each
+BASE, METAL = "base", "metal"
+VERSIONS = {BASE: 0x01, METAL: 0x11}
 
 
 class Unknown(Exception):
@@ -111,7 +113,11 @@ def command_word(opcode, way=0, salu=0, index=0):
     return (opcode & 0xF) | ((way & 3) << 4) | ((salu & 1) << 4) | ((index & 0xFF) << 8)
 
 
-def alu(opcode, a, b, own):
+def signed(value):
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def alu(opcode, a, b, own, instruction_set=BASE):
     if opcode == SET:
         return b
     if opcode == ADD:
@@ -130,13 +136,29 @@ def alu(opcode, a, b, own):
         return min(a, b)
     if opcode == MAX:
         return max(a, b)
+    if instruction_set == METAL and opcode == SMIN:
+        return min(a, b, key=signed)
+    if instruction_set == METAL and opcode == SMAX:
+        return max(a, b, key=signed)
     return own
 
 
+# hand-worked signed results
+assert alu(SMIN, 0x80000000, 0x7FFFFFFF, 5, METAL) == 0x80000000
+assert alu(SMAX, 0x80000000, 0x7FFFFFFF, 5, METAL) == 0x7FFFFFFF
+assert alu(SMAX, 0xFFFFFFFF, 0, 5, METAL) == 0
+assert alu(SMIN, 0xFFFFFFFE, 0xFFFFFFFF, 5, METAL) == 0xFFFFFFFE
+assert alu(MIN, 0xFFFFFFFF, 0, 5, METAL) == 0
+assert alu(SMIN, 0x80000000, 0x7FFFFFFF, 5, BASE) == 5
+assert alu(12, 1, 2, 5, METAL) == 5
+
+
 class Stage:
-    def __init__(self, alu_slots=16):
+    def __init__(self, alu_slots=16, instruction_set=BASE):
         assert 12 <= alu_slots <= 16
+        assert instruction_set in VERSIONS
         self.alu_slots = alu_slots
+        self.instruction_set = instruction_set
         self.match = [[None] * 256 for _ in range(4)]
         self.action = [[None] * 256 for _ in range(4)]
         self.instr = [None] * 64
@@ -245,7 +267,7 @@ class Stage:
             a = operand[(slot >> 4) & 0x1F]
             b_field = (slot >> 9) & 0x7F
             b = b_field & 0x3F if b_field & 0x40 else operand[b_field & 0x1F]
-            result[i] = alu(opcode, a, b, source[i])
+            result[i] = alu(opcode, a, b, source[i], self.instruction_set)
         return join_containers(result)
 
     # table commands
@@ -379,7 +401,7 @@ class Stage:
 
     def ring_register(self, address):
         if address == IDENT:
-            return (0x4A4D << 16) | (VERSION << 8) | self.alu_slots
+            return (0x4A4D << 16) | (VERSIONS[self.instruction_set] << 8) | self.alu_slots
         if address == RING_RESULT:
             return self.ring_result
         return None

@@ -335,6 +335,9 @@ mau_match u_match (
 // instruction and action fetch, cycles 3 and 4
 wire [255:0] instruction_s5;
 wire [63:0] action_s5;
+`ifdef MAU_SIGNED_MINMAX
+wire [15:0] signed_s5;
+`endif
 
 mau_action u_action (
     .clk(clk),
@@ -358,6 +361,9 @@ mau_action u_action (
     .table_instruction_data(table_instruction_data),
     .instruction_read_data(instruction_read_data),
     .instruction_s5(instruction_s5),
+`ifdef MAU_SIGNED_MINMAX
+    .signed_s5(signed_s5),
+`endif
     .action_s5(action_s5)
 );
 
@@ -399,6 +405,9 @@ mau_execute #(
     .valid_s5(valid_s5),
     .vector_s5(data_s5),
     .instruction_s5(instruction_s5),
+`ifdef MAU_SIGNED_MINMAX
+    .signed_s5(signed_s5),
+`endif
     .action_s5(action_s5),
     .salu_result_s5(salu_result_s5),
     .output_enable(valid_s6 & ~core_reset),

@@ -32,6 +32,9 @@ module mau_action (
     output wire [255:0] instruction_read_data,
 
     output reg  [255:0] instruction_s5,
+`ifdef MAU_SIGNED_MINMAX
+    output reg  [15:0]  signed_s5,
+`endif
     output reg  [63:0]  action_s5
 );
 
@@ -97,10 +100,32 @@ mau_clock_gate u_gate_s5 (
     .gated_clk(clock_s5)
 );
 
+`ifdef MAU_SIGNED_MINMAX
+// The metal stepping's SMIN and SMAX (opcodes 10 and 11) are registered as MIN and MAX
+// (8 and 9), with a signed flag for the slot.
+reg [255:0] decoded_instruction;
+reg [15:0] signed_read;
+integer slot;
+
+always @(*) begin
+    decoded_instruction = instruction_read_data;
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+        signed_read[slot] = instruction_read_data[16*slot+1 +: 3] == 3'b101;
+        decoded_instruction[16*slot+1] = instruction_read_data[16*slot+1] & ~signed_read[slot];
+    end
+end
+
+always @(posedge clock_s5) begin
+    instruction_s5 <= decoded_instruction;
+    signed_s5 <= signed_read;
+    action_s5 <= hit_s4 ? hit_action : default_action;
+end
+`else
 always @(posedge clock_s5) begin
     instruction_s5 <= instruction_read_data;
     action_s5 <= hit_s4 ? hit_action : default_action;
 end
+`endif
 
 endmodule
 

@@ -13,6 +13,9 @@ module mau_execute #(
     input  wire         valid_s5,
     input  wire [511:0] vector_s5,
     input  wire [255:0] instruction_s5,
+`ifdef MAU_SIGNED_MINMAX
+    input  wire [15:0]  signed_s5,
+`endif
     input  wire [63:0]  action_s5,
     input  wire [63:0]  salu_result_s5,
 
@@ -63,6 +66,29 @@ generate
                 .operand_b(operand_b)
             );
 
+`ifdef MAU_SIGNED_MINMAX
+            // A signed slot (SMIN or SMAX, registered as MIN or MAX) inverts both
+            // operands' sign bits, so that the ALU's unsigned compare orders them as
+            // signed numbers, and inverts the result's sign bit back.
+            reg signed_s6;
+            wire [31:0] alu_result;
+
+            always @(posedge clock_s6) begin
+                opcode_s6 <= opcode;
+                operand_a_s6 <= {operand_a[31] ^ signed_s5[slot], operand_a[30:0]};
+                operand_b_s6 <= {operand_b[31] ^ signed_s5[slot], operand_b[30:0]};
+                signed_s6 <= signed_s5[slot];
+            end
+
+            mau_alu u_alu (
+                .opcode(opcode_s6),
+                .operand_a(operand_a_s6),
+                .operand_b(operand_b_s6),
+                .result(alu_result)
+            );
+
+            assign result[32*slot +: 32] = {alu_result[31] ^ signed_s6, alu_result[30:0]};
+`else
             always @(posedge clock_s6) begin
                 opcode_s6 <= opcode;
                 operand_a_s6 <= operand_a;
@@ -75,6 +101,7 @@ generate
                 .operand_b(operand_b_s6),
                 .result(result[32*slot +: 32])
             );
+`endif
         end else begin : gen_pass
             reg [31:0] container_s6;
 

@@ -44,7 +44,12 @@ module mau_ring #(
     localparam [1:0] STATUS_ERROR = 2'd3;
 
     localparam [31:0] SLOT_COUNT = ALU_SLOTS;
-    localparam [31:0] IDENT      = {16'h4A4D, 8'h01, SLOT_COUNT[7:0]};
+`ifdef MAU_SIGNED_MINMAX
+    localparam [7:0]  VERSION    = 8'h11;
+`else
+    localparam [7:0]  VERSION    = 8'h01;
+`endif
+    localparam [31:0] IDENT      = {16'h4A4D, VERSION, SLOT_COUNT[7:0]};
 
     // Input register
     reg        word_valid;

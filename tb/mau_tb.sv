@@ -44,6 +44,15 @@ module mau_tb;
   // slot count that the cases were made for, from their header
   logic [7:0] case_slots;
 
+  // instruction set of the stepping under test: the metal stepping adds SMIN and SMAX
+`ifdef MAU_SIGNED_MINMAX
+  localparam string STEPPING = "metal";
+  localparam logic [7:0] IDENT_VERSION = 8'h11;
+`else
+  localparam string STEPPING = "";
+  localparam logic [7:0] IDENT_VERSION = 8'h01;
+`endif
+
   typedef struct packed {
     logic        valid;
     logic [1:0]  kind;
@@ -141,6 +150,23 @@ module mau_tb;
     failures++;
     if (failures <= MAX_PRINTED)
       $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
+  endfunction
+
+  // The generator writes a stepping's own copy of a case file only where its expectations
+  // differ from the base's, so the bench takes that copy when it exists and the shared file
+  // otherwise.
+  function automatic string case_file(string kind);
+    string name;
+    int file;
+    if (STEPPING != "") begin
+      name = {"tests/cases/", test_name, ".", STEPPING, ".", kind, ".hex"};
+      file = $fopen(name, "r");
+      if (file != 0) begin
+        $fclose(file);
+        return name;
+      end
+    end
+    return {"tests/cases/", test_name, ".", kind, ".hex"};
   endfunction
 
   function automatic logic [511:0] random_vector();
@@ -1104,8 +1130,8 @@ module mau_tb;
     repeat (2) @(ring_stepped);
     poll_status(32'hFFFF_FFFF, 32'h0, 100, "0 after power-up", value);
     read_ring_register(IDENT, value);
-    if (value != {16'h4A4D, 8'h01, case_slots})
-      fail($sformatf("IDENT %h, expected %h", value, {16'h4A4D, 8'h01, case_slots}));
+    if (value != {16'h4A4D, IDENT_VERSION, case_slots})
+      fail($sformatf("IDENT %h, expected %h", value, {16'h4A4D, IDENT_VERSION, case_slots}));
     read_ring_register(RING_RESULT, value);
     if (value != 32'h0)
       fail($sformatf("RING_RESULT %h after power-up, expected 0", value));
@@ -1125,15 +1151,23 @@ module mau_tb;
     int op_count;
     int slot_count;
     int pc;
+    string script_file;
+    string vectors_file;
+    string expected_file;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
       $display("BENCH FAIL: %0d checks failed", failures);
       $finish;
     end
+    script_file = case_file("script");
+    vectors_file = case_file("vectors");
+    expected_file = case_file("expected");
+    $display("%s: IDENT version %h, cases %s %s %s", test_name, IDENT_VERSION, script_file, vectors_file,
+             expected_file);
     for (int i = 0; i < OPS; i++)
       script[i] = '0;
-    $readmemh({"tests/cases/", test_name, ".script.hex"}, script);
+    $readmemh(script_file, script);
     op = script[0];
     op_count = int'(op[135:104]);
     slot_count = int'(op[103:72]);
@@ -1149,8 +1183,8 @@ module mau_tb;
       vectors[slot_count - 1] = {8'hFF, 512'h0};
       expected[slot_count - 1] = {16{32'h5A5A_A5A5}};
     end
-    $readmemh({"tests/cases/", test_name, ".vectors.hex"}, vectors);
-    $readmemh({"tests/cases/", test_name, ".expected.hex"}, expected);
+    $readmemh(vectors_file, vectors);
+    $readmemh(expected_file, expected);
     if (slot_count > 0 && (vectors[slot_count - 1][519:513] != 7'h0
                            || expected[slot_count - 1] == {16{32'h5A5A_A5A5}}))
       fail("vector or expected file missing or short");

@@ -125,11 +125,30 @@ target placed_cells $cells <=82318 $status "standard cells without fill and taps
 # Cells that drive nothing
 # The tree builder's dummy loads (clkload*) balance its leaves and drive nothing by
 # design, so they are counted apart.
+# Spare cells (spare_*, specification "Spare cells") are counted apart too: their
+# outputs stay open until a metal fix uses them.
 set dead {}
 set dummies 0
+set spares 0
+set spare_ties 0
+set spares_used 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [physical_only $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      incr spare_ties
+      continue
+    }
+    incr spares
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr spares_used
+        break
+      }
+    }
     continue
   }
   set outputs 0
@@ -161,6 +180,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend dead "[$inst getName] ([$master getName])"
   }
 }
+# The plan of the specification: 377 spare gates and flip-flops with 94 tie cells
+set status [expr {$spares == 377 && $spare_ties == 94 ? "PASS" : "MISS"}]
+target spare_cells [expr {$spares + $spare_ties}] 471 $status \
+  "spare gates and flip-flops $spares (of them used by a metal fix $spares_used), spare tie cells $spare_ties"
+
 set status [expr {[llength $dead] == 0 ? "PASS" : "MISS"}]
 target dead_cells [llength $dead] 0 $status \
   "cells whose outputs reach no load or port, the tree builder's $dummies dummy loads left out[expr {[llength $dead] ? ": [join [lrange $dead 0 4] {, }]" : ""}]"

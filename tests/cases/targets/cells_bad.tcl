@@ -1,6 +1,6 @@
 # Bad database for the cell targets: every cell made SLVT where the kit has the
 # variant, and an unconnected buffer added beside each, which doubles the count, adds
-# area and leaves cells that drive nothing
+# area and leaves cells that drive nothing; and one spare gate taken out
 # Usage: ODB=good.odb BAD=bad.odb openroad -exit tests/cases/targets/cells_bad.tcl
 
 read_db $::env(ODB)
@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
+  $inst setDoNotTouch 0
   if {[regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
     set variant [$db findMaster $name]
     if {$variant ne "NULL"} {
@@ -29,5 +30,17 @@ foreach inst [$block getInsts] {
   $copy setPlacementStatus PLACED
   incr count
 }
+set removed ""
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match spare_*_tie* [$inst getName]]} {
+    set removed [$inst getName]
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+if {$removed eq ""} {
+  puts "cells_bad.tcl: no spare cell in the database"
+  exit 1
+}
 write_db $::env(BAD)
-puts "cells_bad.tcl: $count cells made SLVT where possible, $count buffers added, in $::env(BAD)"
+puts "cells_bad.tcl: $count cells made SLVT where possible, $count buffers added, spare $removed removed, in $::env(BAD)"
