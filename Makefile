@@ -51,12 +51,15 @@ netlist-check-bad: $(SYNTH_NETLIST)
 	tests/cases/netlist/renamed_cell.sh $(SYNTH_NETLIST) build/netlist/renamed_cell.v
 	! scripts/netlist/same_netlist.sh build/netlist/renamed_cell.v tests/cases/netlist/base_netlist.sha256
 
-# Sign-off's function checks on the sources: design, bench (and mutants and coverage in CI)
+# Sign-off's function checks on the sources: design, bench (and mutants and coverage in CI,
+# for the base's instruction set and metal stepping 1's)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/function_metal
 
 # Constraints and taps on the globally placed database
 early: $(GLOBAL_PLACE_ODB)

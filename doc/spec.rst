@@ -233,5 +233,5 @@ That is 42 clusters with 377 spare cells, 36 of them flip-flops, and 94 tie cell
 
 The gates are SLVT, because a patch lands on paths that were closed without it, and the flip-flops are LVT (DFFHQNx1) like the design's. Every gate input and flip-flop data input is tied low through a tie cell (TIELOx1) that drives at most eight of them, and every output is left open. The gates and tie cells are ``dont_touch``, so that the flow's repair leaves them alone. The flip-flops are not, since a ``dont_touch`` flip-flop stops the tree builder. Each is clocked from the clock net of a reference register of its cluster (the slot's instruction register bit 1, or opcode register bit 0, or the first register of the unit), so the tree is built with it as a sink, and a fix that uses it changes no clock wire. They cost a clock pin each on trees of some thousand sinks. They are not in the scan chains, so logic that a fix hangs on a spare flip-flop is not scan tested.
 
-Spare cells are named ``spare_<cluster>_<cell>_<n>``, for example ``spare_operand3_xnor2x2_1``, and their tie cells and tie nets ``spare_<cluster>_tie<n>``. The own cell count counts them apart from cells that drive nothing.
+Spare cells are named ``spare_<cluster>_<cell>_<n>``, for example ``spare_operand3_xnor2x2_1``, their tie cells ``spare_<cluster>_tie<n>`` and the tie nets ``spare_<cluster>_low<n>``. The own cell count counts them apart from cells that drive nothing.
 

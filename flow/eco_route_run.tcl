@@ -19,7 +19,13 @@ foreach net [$block getNets] {
   }
 }
 set drc_report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
-eco_detailed_route [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+# A metal ECO may keep its new wires under a layer (ECO_ROUTE_TOP_LAYER), so that the
+# masks above it stay as they are
+if {[env_var_exists_and_non_empty ECO_ROUTE_TOP_LAYER]} {
+  lappend route_args -top_routing_layer $::env(ECO_ROUTE_TOP_LAYER)
+}
+eco_detailed_route $route_args
 set violations [detailed_route_num_drvs]
 puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $route_start}] s"
 

@@ -1,6 +1,7 @@
 # Metal stepping 1 (SMIN, SMAX): a functional ECO on the clock raise's delivered database,
 # through the spare cells that the base placed, in the flow variant 'metal'. Only wires and
-# vias change. Included after eco_raise.mk.
+# vias change, and eco/metal/masks.tcl lists the layers whose wiring differs from the
+# start. Included after eco_raise.mk.
 
 METAL_VARIANT = metal
 METAL_RESULTS = $(FLOW_WORK)/results/asap7/mau/$(METAL_VARIANT)
@@ -12,14 +13,27 @@ METAL_ORFS = $(ORFS_LAYOUT) FLOW_VARIANT=$(METAL_VARIANT) NUM_CORES=$(DETAIL_ROU
 METAL_START = $(RAISE_ODB)
 METAL_SIGNOFF_CONFIG = signoff/mau_metal.toml
 
-.PHONY: metal metal-synth metal-signoff
+# Top layer of the patch's wires; empty leaves the block's own (M7)
+METAL_TOP_LAYER =
 
-# The stepping's RTL, synthesized as the base is, for equiv
+.PHONY: metal metal-synth metal-signoff metal-patch-bad
+
+# The stepping's RTL, synthesized as the base is. Sign-off's equiv compares the layout
+# with files.synth, and could not decide 28 match-index registers, whose CRC trees two
+# independent ABC runs build differently. So files.synth is the base's netlist with the
+# fan-in cone of every register that the stepping changes (METAL_CHANGED) or adds taken
+# from the new synthesis, and the old logic that then drives nothing swept
+# (eco/metal/hybrid_netlist.py). rtl proves the layout against the new RTL itself.
 $(METAL_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/synth.mk flow/sources.mk flow/metal.mk
 	$(ORFS_SYNTH) FLOW_VARIANT=$(METAL_VARIANT) VERILOG_DEFINES=$(METAL_DEFINES) do-yosys-canonicalize do-yosys
 
-$(METAL_RESULTS)/1_synth.v: $(METAL_RESULTS)/1_2_yosys.v
-	cp $< $@
+METAL_CHANGED = '^\\u_action\.instruction_s5\[(1|17|33|49|65|81|97|113|129|145|161|177)\]' \
+  '^\\u_execute\.gen_slot\[[0-9]+\]\.gen_alu\.operand_[ab]_s6\[31\]' \
+  '^\\u_execute\.vector_out\[(31|63|95|127|159|191|223|255|287|319|351|383)\]' \
+  '^\\u_ring\.ring_out_data\[12\]'
+
+$(METAL_RESULTS)/1_synth.v: $(METAL_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) eco/metal/hybrid_netlist.py
+	$(PYTHON) eco/metal/hybrid_netlist.py $(SYNTH_NETLIST) $< $@ $(addprefix --changed ,$(METAL_CHANGED))
 
 metal-synth: $(METAL_RESULTS)/1_synth.v
 
@@ -27,6 +41,13 @@ metal-synth: $(METAL_RESULTS)/1_synth.v
 $(METAL_RESULTS)/metal_patch.v: eco/metal/patch.v eco/metal/synth_patch.py
 	mkdir -p $(METAL_RESULTS)
 	$(PYTHON) eco/metal/synth_patch.py $< $@
+
+# The mapping must stop on a patch whose gate has no spare of its function
+metal-patch-bad: $(METAL_RESULTS)/metal_0_start.odb
+	! METAL_DRY=1 METAL_IN=$(abspath $(METAL_RESULTS))/metal_0_start METAL_OUT=$(abspath $(METAL_RESULTS))/metal_bad \
+	  METAL_PATCH=$(abspath tests/cases/metal/unmapped_gate.v) \
+	  $(METAL_ORFS) run RUN_SCRIPT=eco/metal/apply_patch.tcl RUN_LOG_NAME_STEM=metal_patch_bad
+	grep '^ERROR apply_patch: no free spare MAJ for slot0/_8_' $(METAL_LOGS)/metal_patch_bad.log
 
 # Start: the clock raise's delivered database
 $(METAL_RESULTS)/metal_0_start.odb: $(METAL_START)
@@ -36,9 +57,9 @@ $(METAL_RESULTS)/metal_0_start.odb: $(METAL_START)
 
 # The patch onto the nearest free spares, and route guides for the nets that changed
 $(METAL_RESULTS)/metal_1_patch.odb: $(METAL_RESULTS)/metal_0_start.odb $(METAL_RESULTS)/metal_patch.v \
-  eco/metal/apply_patch.tcl flow/grt_prepare.tcl flow/eco_route.tcl
+  eco/metal/apply_patch.tcl flow/grt_prepare.tcl flow/eco_route.tcl flow/metal.mk
 	METAL_IN=$(abspath $(METAL_RESULTS))/metal_0_start METAL_OUT=$(abspath $(METAL_RESULTS))/metal_1_patch \
-	  METAL_PATCH=$(abspath $(METAL_RESULTS))/metal_patch.v \
+	  METAL_PATCH=$(abspath $(METAL_RESULTS))/metal_patch.v METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
 	  $(METAL_ORFS) run RUN_SCRIPT=eco/metal/apply_patch.tcl RUN_LOG_NAME_STEM=metal_1_patch
 
 # Detailed route of those nets alone, every other wire held; no cell may move, so a
@@ -46,10 +67,14 @@ $(METAL_RESULTS)/metal_1_patch.odb: $(METAL_RESULTS)/metal_0_start.odb $(METAL_R
 $(METAL_RESULTS)/metal_2_route.odb: $(METAL_RESULTS)/metal_1_patch.odb flow/eco_route.tcl flow/eco_route_run.tcl \
   flow/eco_route_check.tcl
 	ECO_ROUTE_IN=$(abspath $(METAL_RESULTS))/metal_1_patch ECO_ROUTE_OUT=$(abspath $(METAL_RESULTS))/metal_2_route \
+	  ECO_ROUTE_TOP_LAYER=$(METAL_TOP_LAYER) \
 	  $(METAL_ORFS) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=metal_2_route
 	BASE=$(METAL_START) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(METAL_LOGS)/metal_2_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(METAL_LOGS)/metal_2_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(METAL_LOGS)/metal_2_wires.log
+	BASE=$(METAL_START) ODB=$@ $(OPENROAD_BATCH) eco/metal/masks.tcl > $(METAL_LOGS)/metal_2_masks.log 2>&1 \
+	  || { cat $(METAL_LOGS)/metal_2_masks.log; exit 1; }
+	grep '^MASKS' $(METAL_LOGS)/metal_2_masks.log
 
 # The routed patch as the variant's fill stage, then the flow's final report and GDS
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/metal_2_route.odb $(METAL_RESULTS)/1_synth.v

@@ -9,9 +9,9 @@
 # builder: each is clocked from the clock net of its cluster's reference register, so
 # that the tree is built with it as a sink and a fix that uses it changes no clock wire.
 #
-# Every spare cell is named spare_<cluster>_<cell><n>; the tie cells and their nets are
-# spare_<cluster>_tie<n>. The own cell count (scripts/targets/cells.tcl) counts them
-# apart by that prefix.
+# Every spare cell is named spare_<cluster>_<cell>_<n>, its tie cells spare_<cluster>_tie<n>
+# and their nets spare_<cluster>_low<n> (a netlist may not give a cell and a net one name).
+# The own cell count (scripts/targets/cells.tcl) counts them apart by that prefix.
 
 set ::spare_block [ord::get_db_block]
 set ::spare_db [ord::get_db]
@@ -169,7 +169,7 @@ foreach cluster $::spare_clusters {
     $tie setLocation [expr {$centre_x + ($tie_index - 1) * int(1.0 * $spare_dbu)}] \
       [expr {$centre_y + 2 * int(0.27 * $spare_dbu)}]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $::spare_block spare_${name}_tie$tie_index]
+    set net [odb::dbNet_create $::spare_block spare_${name}_low$tie_index]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
       $iterm connect $net

@@ -153,10 +153,15 @@ foreach inst [$block getInsts] {
 }
 
 # Global route state of the routed database, before any edit. A dry run (METAL_DRY) only
-# maps the patch, on a database of any stage.
+# maps the patch and connects it, on a database of any stage, and routes nothing.
 set dry [env_var_exists_and_non_empty METAL_DRY]
 if {!$dry} {
   source $::env(FLOW_DIR)/grt_prepare.tcl
+  # The patch's wires may be kept under a layer (METAL_TOP_LAYER), so that the masks
+  # above it stay as they are
+  if {[env_var_exists_and_non_empty METAL_TOP_LAYER]} {
+    set_routing_layers -signal M2-$::env(METAL_TOP_LAYER)
+  }
   global_route -start_incremental
 }
 
@@ -232,6 +237,9 @@ foreach instance $instances {
   # Drive ports take their new nets now, and keep the pin's old net as an input where the
   # patch reads it
   foreach {port iterm} $drives {
+    if {![dict exists $nets $port]} {
+      fail "output $port of $module is driven by no cell of the patch netlist"
+    }
     connect $iterm [dict get $nets $port]
   }
 
@@ -365,7 +373,8 @@ dict for {name net} $relock {
 if {$dry} {
   puts "METAL spares used:"
   puts [join $report \n]
-  puts "METAL dry run: [llength $used] spare cells used, [dict size $touched] nets touched"
+  puts "METAL dry run: [llength $used] spare cells used, [dict size $touched] nets touched, wires left as they were"
+  write_db $::env(METAL_OUT).odb
   exit 0
 }
 
