@@ -545,7 +545,7 @@ Leakage is 1.52 mW of the total in both revisions, since the clock raise adds on
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both revisions from their routed databases, the base into ``build/handoff/base`` and the clock raise into ``build/handoff/raise``. Each revision's views need its sign-off's extraction, so they are written after its sign-off. ``make handoff-check`` then reads every view back, the LEF, Liberty, netlist, SDC and SPEF with OpenROAD and the GDS with KLayout, and writes what it read to ``readback.txt`` beside the views. Any view that cannot be read fails the target.
+``make handoff`` writes the views of each revision from its routed database into a folder of its own: the base into ``build/handoff/base``, the clock raise into ``build/handoff/raise`` and metal stepping 1 into ``build/handoff/metal``. Each revision's views need its sign-off's extraction, so they are written after its sign-off (``make metal-signoff`` for metal stepping 1). The target stops if the routed database or the extraction is missing, and it never builds the database again, because the views must pair the database that sign-off judged with that sign-off's SPEF. ``make handoff-check`` then reads every view back, the LEF, Liberty, netlist, SDC and SPEF with OpenROAD and the GDS with KLayout, and writes what it read to ``readback.txt`` beside the views. Any view that cannot be read fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -562,10 +562,13 @@ Hand-off views
      - Chip floorplan and routing: outline, pins and obstructions. It does not depend on the corner. ``clk`` and ``ring_clk`` are marked ``USE CLOCK``, and the read-back fails if a Liberty clock pin is not
    * - Liberty, SS
      - ``mau_SS.lib``
-     - Chip setup timing. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow delays. The clock pins are left undriven, so the insertion delay in the arcs is counted from the pin and the chip does not count a driver twice
+     - Chip setup timing in the ``func`` mode. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow delays. The clock pins are left undriven, so the insertion delay in the arcs is counted from the pin and the chip does not count a driver twice
    * - Liberty, FF
      - ``mau_FF.lib``
-     - Chip hold timing, written the same way
+     - Chip hold timing in the ``func`` mode, written the same way
+   * - Liberty, shift
+     - ``mau_shift_SS.lib``, ``mau_shift_FF.lib``
+     - Chip setup and hold timing of scan shift, written the same way from the shift constraints
    * - Netlist
      - ``mau.v``
      - Chip simulation, equivalence and LVS
@@ -576,15 +579,17 @@ Hand-off views
      - ``mau_func_SS.sdc``, ``mau_func_TT.sdc``, ``mau_func_FF.sdc``, and the same for ``shift``
      - The block's constraints by mode and corner, which carry the budgets above. ``flow/handoff_sdc.tcl`` writes them from the project's SDC as sign-off reads it, with each budget's reference register resolved to its clock arrival at that corner, so each file reads on its own and names the SPEF it pairs with. Every exception keeps its written reason
    * - Sign-off configuration
-     - ``signoff/mau.toml``, ``signoff/mau_eco.toml``
-     - What judged each revision, with its limits. Both are kept in the repository rather than copied into ``build/handoff``
+     - ``signoff/mau.toml``, ``signoff/mau_eco.toml``, ``signoff/mau_metal.toml``
+     - What judged each revision, with its limits. They are kept in the repository rather than copied into ``build/handoff``
 
-The Liberty views are written from each revision's implementation constraints, which leave ``scan_en`` and ``scan_mode`` free as the flow times them. They do not model the shift mode.
+The ``func`` views are written from each revision's implementation constraints (``flow/eco.sdc`` in the base, ``eco/flow.sdc`` in the clock raise and metal stepping 1), which leave ``scan_en`` and ``scan_mode`` free as the flow times them. The shift views are written from ``constraints/shift.sdc``, which holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at 10 ns. They model the block as the tester shifts it, and the chip times the scan hops between stages in shift with them. Both pins carry no arc in the shift views, so the chip's shift constraints must hold them at 1 too.
+
+Every Liberty view is written with sign-off's copies of the kit's sequential Liberty files. In the kit's own files the clock gate arcs carry a condition on ``SE``, and with ``scan_en`` held at 1 OpenSTA then passes no rising edge of ``clk`` through the gates. A slow shift view of the base written that way kept 17 arc sets, where the one written with sign-off's copies has 1,767. The ``func`` views come out byte for byte the same with either set of files.
 
 Read-back
 ---------
 
-``make handoff`` and ``make handoff-check`` ran on both revisions of the build of record "Release 1.2", with the parasitics of their ``--record`` runs, and every view read back with no failure. ``make handoff-check-bad`` also ran and failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell, a written SDC with one output budget 10 ps higher) as it should. The read-back of each revision found the following.
+``make handoff`` and ``make handoff-check`` ran on both revisions of the build of record "Release 1.2", with the parasitics of their ``--record`` runs, and every view read back with no failure. The shift views were added later. ``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` then ran again on the base and the clock raise of the clean build of release 1.2 (record "Release 1.2, clean build"), with the extraction of its ``make signoff``, and every view, the shift views among them, read back with no failure. The other views came out as before, the SDC files apart from the database's path in their header. ``make handoff-check-bad`` failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell, a slow shift view whose cell is named ``mau_shift``, a written SDC with one output budget 10 ps higher) as it should, each with that failure alone. The views of metal stepping 1 have not been written or read back yet. The read-back of the base and the clock raise found the following.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +600,8 @@ Read-back
      - block ``mau``, 226.422 x 174.960 um, 1,182 pins (2 clock, 1,178 signal, 1 power, 1 ground), 15 obstruction shapes
    * - Liberty, SS and FF
      - one cell, 1,182 pins, 591 setup and 591 hold arcs, ``clk`` and ``ring_clk`` as clock pins
+   * - Liberty, shift, SS and FF
+     - one cell, 1,182 pins, 589 setup and 587 hold arcs, ``clk`` and ``ring_clk`` as clock pins. Every arc equals the ``func`` view's at its corner to within 0.2 ps, and only ``scan_en`` and ``scan_mode`` have none. The largest insertion of ``clk`` is 354.5 ps (rise) at SS and 209.1 ps at FF, as in the ``func`` views
    * - Netlist
      - 81,302 instances and 82,608 nets in the base, 81,305 and 82,611 in the clock raise, 1,180 ports
    * - SDC

@@ -1,17 +1,20 @@
-# Hand-off views of both revisions for chip integration, and their read-back
+# Hand-off views of every revision for chip integration, and their read-back
 
 # Each revision is a flow variant: the base at 1.08 GHz, delivered after its ECO stage
-# (variant 'eco'), and the clock raise at 1.125 GHz. The variant names are spelled
-# out here, because this file is read before eco_raise.mk.
+# (variant 'eco'), the clock raise at 1.125 GHz, and the metal stepping on the clock
+# raise. The variant names are spelled out here, because this file is read before
+# eco_raise.mk and metal.mk.
 HANDOFF = build/handoff
-HANDOFF_REVISIONS = base raise
+HANDOFF_REVISIONS = base raise metal
 HANDOFF_VARIANT_base = eco
 HANDOFF_VARIANT_raise = raise
+HANDOFF_VARIANT_metal = metal
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Sign-off configuration and the make target that runs it, the implementation
-# constraints that the Liberty views are written from, and the project's SDC of each
-# mode, from which the views' own SDC is written at each corner of the parasitics.
+# constraints that the func Liberty views are written from, and the project's SDC of
+# each mode, from which the shift Liberty views and the views' own SDC at each corner
+# of the parasitics are written.
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 
@@ -27,6 +30,12 @@ HANDOFF_FLOW_SDC_raise = eco/flow.sdc
 HANDOFF_SDC_raise_func = eco/func.sdc
 HANDOFF_SDC_raise_shift = constraints/shift.sdc
 
+HANDOFF_SIGNOFF_metal = mau_metal
+HANDOFF_SIGNOFF_RUN_metal = make metal-signoff
+HANDOFF_FLOW_SDC_metal = eco/flow.sdc
+HANDOFF_SDC_metal_func = eco/func.sdc
+HANDOFF_SDC_metal_shift = constraints/shift.sdc
+
 # The project's SDC takes its port budgets' reference register from the sign-off
 # installation's helper, which the views' SDC must do without.
 HANDOFF_SIGNOFF_HOME = /opt/signoff
@@ -39,31 +48,40 @@ handoff-check: $(addprefix handoff-check-,$(HANDOFF_REVISIONS))
 
 # Views of one revision. The parasitics are sign-off's own extraction of each corner,
 # and each Liberty view is timed with its corner's file in a session that loads that
-# corner alone (handoff.tcl). The slow session also writes the abstract.
-# $(call handoff_liberty,REVISION,FLOW_CORNER,CORNER,ABSTRACT)
+# corner alone (handoff.tcl), with sign-off's copies of the sequential cells. The func
+# views are mau_SS.lib and mau_FF.lib, the shift views mau_shift_SS.lib and
+# mau_shift_FF.lib. The slow func session also writes the abstract.
+# $(call handoff_liberty,REVISION,FLOW_CORNER,CORNER,SDC,VIEW,ABSTRACT)
 handoff_results = $(FLOW_WORK)/results/asap7/mau/$(HANDOFF_VARIANT_$(1))
 handoff_parasitics = $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(1))/parasitics
-handoff_liberty = HANDOFF_ODB=$(abspath $(call handoff_results,$(1))/6_final.odb) HANDOFF_SDC=$(HANDOFF_FLOW_SDC_$(1)) \
-  HANDOFF_SPEF=$(abspath $(call handoff_parasitics,$(1))/$(3).spef) HANDOFF_LIB=$(abspath $(HANDOFF)/$(1)/mau_$(3).lib) \
-  HANDOFF_LEF=$(4) $(ORFS_LAYOUT) FLOW_VARIANT=$(1) CORNERS=$(2) \
-  run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(3)
+handoff_signoff_liberty = $(abspath $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(1)))/liberty
+handoff_liberty = HANDOFF_ODB=$(abspath $(call handoff_results,$(1))/6_final.odb) HANDOFF_SDC=$(4) \
+  HANDOFF_SPEF=$(abspath $(call handoff_parasitics,$(1))/$(3).spef) HANDOFF_LIB=$(abspath $(HANDOFF)/$(1)/mau_$(5).lib) \
+  HANDOFF_SIGNOFF_LIBERTY=$(call handoff_signoff_liberty,$(1)) HANDOFF_LEF=$(6) $(ORFS_LAYOUT) FLOW_VARIANT=$(1) \
+  CORNERS=$(2) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(5)
 
 # Each mode's SDC at one corner, read as sign-off reads it, with its Liberty files,
 # and written with the budgets' clock arrivals at that corner as numbers
 # (handoff_sdc.tcl)
 # $(call handoff_sdc,REVISION,MODE,CORNER)
-handoff_signoff_liberty = $(abspath $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(1)))/liberty
 handoff_sdc = HANDOFF_REVISION=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(2)) \
   HANDOFF_SIGNOFF_LIBERTY=$(call handoff_signoff_liberty,$(1)) HANDOFF_ODB=$(abspath $(call handoff_results,$(1))/6_final.odb) \
   HANDOFF_SPEF=$(abspath $(call handoff_parasitics,$(1))/$(3).spef) \
   HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/mau_$(2)_$(3).sdc) $(ORFS_LAYOUT) FLOW_VARIANT=$(1) \
   run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(2)_$(3)
 
-handoff-base: $(call handoff_results,base)/6_final.gds
-handoff-raise: $(call handoff_results,raise)/6_final.gds
-
+# The views are written from the database that sign-off judged, so the target only
+# checks that it is there. A prerequisite on it would let make rebuild the database
+# after sign-off whenever a flow script is newer than it.
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: flow/handoff.tcl \
   flow/handoff_sdc.tcl
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  if [ ! -s $(call handoff_results,$*)/$$file ]; then \
+	    echo "handoff-$*: $(call handoff_results,$*)/$$file is missing or empty." \
+	      "Build and sign off this revision first ($(HANDOFF_SIGNOFF_RUN_$*))."; \
+	    exit 1; \
+	  fi; \
+	done
 	@for corner in SS TT FF; do \
 	  if [ ! -s $(call handoff_parasitics,$*)/$$corner.spef ]; then \
 	    echo "handoff-$*: $(call handoff_parasitics,$*)/$$corner.spef is missing or empty." \
@@ -73,8 +91,10 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: flow/handoff.tcl \
 	done
 	rm -rf $(HANDOFF)/$*
 	mkdir -p $(HANDOFF)/$*
-	$(call handoff_liberty,$*,slow,SS,$(abspath $(HANDOFF)/$*/mau.lef))
-	$(call handoff_liberty,$*,fast,FF,)
+	$(call handoff_liberty,$*,slow,SS,$(HANDOFF_FLOW_SDC_$*),SS,$(abspath $(HANDOFF)/$*/mau.lef))
+	$(call handoff_liberty,$*,fast,FF,$(HANDOFF_FLOW_SDC_$*),FF,)
+	$(call handoff_liberty,$*,slow,SS,$(HANDOFF_SDC_$*_shift),shift_SS,)
+	$(call handoff_liberty,$*,fast,FF,$(HANDOFF_SDC_$*_shift),shift_FF,)
 	cp $(call handoff_results,$*)/6_final.gds $(HANDOFF)/$*/mau.gds
 	cp $(call handoff_results,$*)/6_final.v $(HANDOFF)/$*/mau.v
 	for corner in SS TT FF; do \
@@ -124,10 +144,10 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 	exit $$status
 
 # The read-back must fail on an abstract cut off halfway, on one whose clock pin is
-# USE SIGNAL, and on a GDS without its top cell, each beside the base revision's other
-# views, with that failure alone. The timing comparison must fail on a written SDC
-# whose output budget of scan_out[15] in the func mode at SS is 10 ps larger, on that
-# port alone.
+# USE SIGNAL, on a GDS without its top cell, and on a slow shift Liberty view whose
+# cell is renamed, each beside the base revision's other views, with that failure
+# alone. The timing comparison must fail on a written SDC whose output budget of
+# scan_out[15] in the func mode at SS is 10 ps larger, on that port alone.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 handoff-check-bad:
@@ -146,6 +166,10 @@ handoff-check-bad:
 	  > $(HANDOFF_BAD)/no_top_cell.log 2>&1
 	grep '^FAIL: the GDS has no cell mau' $(HANDOFF_BAD)/no_top_cell.log
 	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/no_top_cell.log) -eq 1
+	! $(call handoff_readback,$(HANDOFF_BAD)/renamed_shift_cell,base,handoff_readback_renamed_shift_cell) \
+	  > $(HANDOFF_BAD)/renamed_shift_cell.log 2>&1
+	grep '^FAIL: mau_shift_SS.lib holds no cell mau' $(HANDOFF_BAD)/renamed_shift_cell.log
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/renamed_shift_cell.log) -eq 1
 	! { $(call handoff_timing,$(HANDOFF_BAD)/changed_budget,base,func,SS,handoff_timing_changed_budget); } \
 	  > $(HANDOFF_BAD)/changed_budget.log 2>&1
 	grep '^FAIL: func mode at SS, ports: 1 of [0-9]* setup and hold slacks differ, by up to 10.000 ps (scan_out\[15\] setup' \

@@ -10,12 +10,25 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 # read_liberty.tcl unsets its own variable "corner"
 set view_corner $::env(CORNERS)
+
+# Sign-off's copies of the sequential Liberty files stand in for the kit's. With the
+# kit's clock gate arcs, scan_en held at 1 in the shift mode stops the clock at every
+# gate (see handoff_sdc.tcl), and the gated registers would fall out of the view.
+set copies $::env(HANDOFF_SIGNOFF_LIBERTY)
+if {![file isdirectory $copies]} {
+  error "handoff.tcl: sign-off's Liberty folder $copies is missing"
+}
+set corner_libs "[string toupper $view_corner]_LIB_FILES"
+set ::env($corner_libs) [lmap lib $::env($corner_libs) {
+  expr {[file exists $copies$lib] ? "$copies$lib" : $lib}
+}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)
 
 # Constraints and parasitics
-# The revision's implementation constraints leave scan_en and scan_mode free, so the
-# view keeps the scan paths. With ::handoff_views the clock ports get no driving cell,
+# The func views are written from the revision's implementation constraints, which
+# leave scan_en and scan_mode free, so they keep the scan paths. The shift views hold
+# both at 1 by case analysis. With ::handoff_views the clock ports get no driving cell,
 # because the timing model would count its delay into every arc and the top level
 # would then count it a second time on its own tree.
 set ::clock_tree_built 1

@@ -86,25 +86,25 @@ switch $part {
       }
     }
 
-    # Liberty views, one a corner
-    foreach corner {SS FF} {
-      set path [file join $views mau_$corner.lib]
+    # Liberty views, one a mode and corner, each file named after its library
+    foreach view {mau_SS mau_FF mau_shift_SS mau_shift_FF} {
+      set path [file join $views $view.lib]
       if {![present $path]} {
         continue
       }
       if {[catch {read_liberty $path} message]} {
-        fail "mau_$corner.lib was not read ($message)"
+        fail "$view.lib was not read ($message)"
         continue
       }
-      set library [sta::find_liberty mau_$corner]
+      set library [sta::find_liberty $view]
       if {$library eq "NULL"} {
-        fail "mau_$corner.lib holds no library mau_$corner"
+        fail "$view.lib holds no library $view"
         continue
       }
-      set cells [get_lib_cells -quiet mau_$corner/*]
+      set cells [get_lib_cells -quiet $view/*]
       set cell [$library find_liberty_cell mau]
       if {$cell eq "NULL"} {
-        fail "mau_$corner.lib holds no cell mau"
+        fail "$view.lib holds no cell mau"
         continue
       }
 
@@ -135,18 +135,18 @@ switch $part {
         incr arcs [llength [$arc_set timing_arcs]]
         dict incr roles [$arc_set role]
       }
-      line [format "Liberty mau_%s.lib: %d cell, %d pins (%d buses), %d arc sets, %d arcs (%s)" \
-        $corner [llength $cells] [llength $pins] $buses [llength $arc_sets] $arcs \
+      line [format "Liberty %s.lib: %d cell, %d pins (%d buses), %d arc sets, %d arcs (%s)" \
+        $view [llength $cells] [llength $pins] $buses [llength $arc_sets] $arcs \
         [join [lmap {role count} $roles {format "%d %s" $count $role}] ", "]]
       if {[llength $cells] != 1} {
-        fail "mau_$corner.lib holds [llength $cells] cells, not one"
+        fail "$view.lib holds [llength $cells] cells, not one"
       }
       if {![llength $pins] || !$arcs} {
-        fail "mau_$corner.lib has no pins or no timing arcs"
+        fail "$view.lib has no pins or no timing arcs"
       }
 
       # Clock insertion
-      foreach pin [get_lib_pins mau_$corner/mau/*] {
+      foreach pin [get_lib_pins $view/mau/*] {
         if {![get_property $pin is_clock]} {
           continue
         }
@@ -164,18 +164,18 @@ switch $part {
         }
         foreach side {min max} {
           foreach edge {rise fall} {
-            dict set insertion $corner $name $side $edge [get_property $pin intrinsic_delay_${side}_$edge]
+            dict set insertion $view $name $side $edge [get_property $pin intrinsic_delay_${side}_$edge]
           }
         }
         line [format "  clock %s: insertion min %.1f/%.1f ps, max %.1f/%.1f ps (rise/fall)" $name \
-          {*}[lmap {side edge} {min rise min fall max rise max fall} {dict get $insertion $corner $name $side $edge}]]
+          {*}[lmap {side edge} {min rise min fall max rise max fall} {dict get $insertion $view $name $side $edge}]]
       }
 
       # The Liberty view and the abstract name the same pins
       if {[llength $lef_pins] && [lsort $pins] ne [lsort $lef_pins]} {
         set only_lib [lmap pin $pins {if {$pin in $lef_pins} continue; set pin}]
         set only_lef [lmap pin $lef_pins {if {$pin in $pins} continue; set pin}]
-        fail "mau_$corner.lib and mau.lef differ in pins: [llength $only_lib] only in the Liberty\
+        fail "$view.lib and mau.lef differ in pins: [llength $only_lib] only in the Liberty\
           ([lrange $only_lib 0 4]), [llength $only_lef] only in the LEF ([lrange $only_lef 0 4])"
       }
     }
@@ -191,14 +191,17 @@ switch $part {
       line "Clock pins in the Liberty views: [lsort -unique $clock_pins]"
     }
 
-    # The fast view must have its own, shorter insertion. Written with both corners
+    # Each fast view must have its own, shorter insertion. Written with both corners
     # loaded in one session, it got the slow corner's delays.
-    if {[info exists insertion] && [dict exists $insertion SS] && [dict exists $insertion FF]} {
-      dict for {name figures} [dict get $insertion SS] {
-        if {![dict exists $insertion FF $name]} {
-          fail "mau_FF.lib has no insertion figures for $name"
-        } elseif {[dict get $insertion FF $name max rise] >= [dict get $insertion SS $name max rise]} {
-          fail "the insertion of $name is no shorter at FF than at SS"
+    foreach {slow fast} {mau_SS mau_FF mau_shift_SS mau_shift_FF} {
+      if {![info exists insertion] || ![dict exists $insertion $slow] || ![dict exists $insertion $fast]} {
+        continue
+      }
+      dict for {name figures} [dict get $insertion $slow] {
+        if {![dict exists $insertion $fast $name]} {
+          fail "$fast.lib has no insertion figures for $name"
+        } elseif {[dict get $insertion $fast $name max rise] >= [dict get $insertion $slow $name max rise]} {
+          fail "the insertion of $name is no shorter in $fast.lib than in $slow.lib"
         }
       }
     }

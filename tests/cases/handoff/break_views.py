@@ -57,6 +57,19 @@ def main():
     layout.delete_cell(layout.cell("mau").cell_index())
     layout.write(os.path.join(folder, "mau.gds"))
 
+    # Slow shift Liberty view whose cell was written under another name
+    folder = os.path.join(bad, "renamed_shift_cell")
+    copy_folder(good, folder)
+    name = "mau_shift_SS.lib"
+    os.remove(os.path.join(folder, name))
+    with open(os.path.join(good, name)) as liberty:
+        text = liberty.read()
+    text, changed = re.subn(r'^(\s*cell\s*\(\s*)"?mau"?(\s*\)\s*\{)', r'\1"mau_shift"\2', text, flags=re.MULTILINE)
+    if changed != 1:
+        sys.exit(f"break_views.py: found {changed} cells mau in {name}, not one")
+    with open(os.path.join(folder, name), "w") as liberty:
+        liberty.write(text)
+
     # Written SDC whose output budget of scan_out[15] is 10 ps larger than the project's
     folder = os.path.join(bad, "changed_budget")
     copy_folder(good, folder)
