@@ -208,6 +208,46 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - low
      - ``constraints/mau.sdc`` takes the raised period and output budget from the caller, so the clock raise reads every constraint once. ``write_sdc`` of both revisions' func mode is line for line what it was.
      - Sign-off of release 1.1's clock raise counted 12 and 462; on the build of record "Release 1.2" the clock raise counts 9 and 372, as the base does. Passes.
+   * - R31
+     - Release 1.2's layout holds no spare cells. A functional fix found after the base layers are taped out would need a full mask set for every copy of the stage.
+     - high
+     - The base places spare cells after global placement (*Jacana-MAU Specification*, "Spare cells"), and metal stepping 1 proves them with a real change made in wires and vias alone: signed MIN and MAX on the clock raise's delivered database (``make metal``, sign-off configuration ``signoff/mau_metal.toml`` with ``frozen`` keeping ``base_layers``).
+     - Build of this commit's parent flow (run record "Metal stepping 1, first build"): the base placed 377 spares and 94 ties in 42 clusters. The clock raise on it signs off (``SIGNOFF PASS``, 30 checks). The base misses hold at FF by 2.2 ps on one SRAM write enable after its ECO stage, so it does not sign off yet. Metal stepping 1 routed with 103 spares and flow timing of +3.3 ps setup and +9.0 ps hold; its sign-off has not run. Open.
+   * - R32
+     - The hand-off of release 1.2 gives Liberty views of the ``func`` mode alone, so a chip that integrates from the abstract cannot time the scan hops between stages in shift.
+     - medium
+     - ``make handoff`` also writes ``mau_shift_SS.lib`` and ``mau_shift_FF.lib`` from the shift constraints, each corner in a session of its own, with sign-off's copies of the sequential Liberty files, and the read-back reads all four views.
+     - The shift views of both revisions of release 1.2's clean build read back with no failure (1,767 arc sets each), and ``make handoff-check-bad`` fails on a slow shift view whose cell is renamed. Views of the metal stepping not yet written. Partly done.
+   * - R33
+     - ``equiv`` of the metal stepping against a full synthesis of the new RTL left 28 match-index registers undecided: two independent ABC runs build their CRC trees differently, and the proof does not close on them.
+     - medium
+     - ``files.synth`` of the metal stepping is the base's synthesized netlist with the fan-in cone of every register that the stepping changes or adds taken from the new RTL's synthesis, and the old logic that then drives nothing swept (``eco/metal/hybrid_netlist.py``). ``rtl`` proves the layout against the new RTL itself, so the reference's hybrid build is checked once more.
+     - On a trial patch of the clock raise's database, ``equiv`` against the hybrid reference passed in 24 s, where the full new synthesis left 28 registers undecided. Not yet run on the delivered metal stepping. Open.
+   * - R34
+     - No tool computes the functional patch. ``eco/metal/patch.v`` is written by hand at the delivered netlist's own signals, so an error in it is found only by the proofs and the gate simulation, not prevented.
+     - medium
+     - ``equiv`` against the new RTL's synthesis and ``rtl`` against the new RTL, and sign-off's gate simulation of every bench run on the patched netlist. The runbook in *Jacana-MAU Integration Notes* asks for all three before a stepping is delivered.
+     - Gate simulation passed 20 of 20 runs on the trial patch. Not yet run on the delivered metal stepping. Open.
+   * - R35
+     - The spare flip-flops are not in the scan chains, so the 24 registers that metal stepping 1 puts on them (the signed flags of cycles 5 and 6) are not scan tested.
+     - low
+     - None in this stepping: stitching the spare flip-flops into the chains would change the chains' order in the base, and a stepping cannot add scan wiring without moving chain ends. The specification says so under "Spare cells".
+     - Open, listed as a weakness.
+   * - R36
+     - A spare's output is open in the base, so the base's wires run over it. When a patch uses the spare, the held wire blocks the new pin, and the metal stepping's first route left 2 shorts on M2 at two result XNORs.
+     - medium
+     - The metal route gives up the wires of the nets in each violation, the blocking held net among them, and routes them again in a new session; no cell moves. The nets given up are listed (``metal_2_released.txt``), and the wire check (``flow/eco_route_check.tcl``) lets them, and no other untouched net, have new wires. ``make raise-route-check-bad`` shows the check failing on a list that names a touched net.
+     - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. ``make raise-route-check-bad`` fails as it should. Open.
+   * - R37
+     - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
+     - low
+     - None yet. The arc counts are written into ``readback.txt`` for each view, and *Jacana-MAU Integration Notes* gives the expected counts.
+     - Open, listed as a weakness.
+   * - R38
+     - For the metal stepping's instruction set, the bench reads each run's ``*.metal.*`` case file where one exists and the base's file where none does. A run whose metal file is missing by mistake would check the base's expectations without saying so.
+     - low
+     - None yet. Every run whose expectations differ between the instruction sets (``alu``, ``signed``, ``workload``, and ``ring``'s script) has its metal files, and the case generator writes them.
+     - Open, listed as a weakness.
 
 Status
 ======

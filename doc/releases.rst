@@ -24,3 +24,7 @@ Each release is one commit of this repository. Its databases, views and figures 
      - dbab2f5
      - Signed off (``SIGNOFF PASS`` in ``make signoff`` and in the record and release runs), from one ``make signoff`` of dbab2f5 from an empty build folder. The delivered base is the routed base after its ECO stage; hold at FF +14.6 ps, and +14.61 ps in flat timing of two abutted stages. Records "Release 1.2" and "Release 1.2, clean build".
      - Signed off in the same build and runs, hold at FF +19.4 ps, setup +16.4 ps at 888.9 ps.
+   * - 1.3
+     - not released
+     - In progress: spare cells in the base; hold at FF -2.2 ps on one SRAM pin in the first build, so not signed off. Record "Metal stepping 1, first build".
+     - The clock raise on the new base signs off (``SIGNOFF PASS``, 30 checks). Metal stepping 1 is routed; not yet signed off.

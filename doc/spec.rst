@@ -229,7 +229,7 @@ The base holds spare cells, so that a late functional fix can be made in metal a
      - AND5x1 (4), AND4x1 (3), OR2x2 (2), INVx2 (2), NAND2x1, NOR2x1, XOR2x1, AO21x2, two flip-flops
      - 17 + 7 ties
 
-That is 42 clusters with 377 spare cells, 36 of them flip-flops, and 94 tie cells, 471 cells in all. The ring's cluster holds wide ANDs because its register decode reads 23 bits (kind, hop and address). The plan was sized from metal stepping 1, which takes 7 gates and 2 flip-flops in each of the 12 slots and 7 gates in the ring, 115 cells, and leaves about two thirds of every kind of cluster for the next fix. With the spares the block stays under its ceiling of 82,318 cells.
+That is 42 clusters with 377 spare cells, 36 of them flip-flops, and 94 tie cells, 471 cells in all. The ring's cluster holds wide ANDs because its register decode reads 23 bits (kind, hop and address). The plan was sized from metal stepping 1, which takes 6 gates and 2 flip-flops in each of the 12 slots and 7 gates in the ring, 103 cells, and leaves about two thirds of every kind of cluster for the next fix. With the spares the block stays under its ceiling of 82,318 cells.
 
 The gates are SLVT, because a patch lands on paths that were closed without it, and the flip-flops are LVT (DFFHQNx1) like the design's. Every gate input and flip-flop data input is tied low through a tie cell (TIELOx1) that drives at most eight of them, and every output is left open. The gates and tie cells are ``dont_touch``, so that the flow's repair leaves them alone. The flip-flops are not, since a ``dont_touch`` flip-flop stops the tree builder. Each is clocked from the clock net of a reference register of its cluster (the slot's instruction register bit 1, or opcode register bit 0, or the first register of the unit), so the tree is built with it as a sink, and a fix that uses it changes no clock wire. They cost a clock pin each on trees of some thousand sinks. They are not in the scan chains, so logic that a fix hangs on a spare flip-flop is not scan tested.
 

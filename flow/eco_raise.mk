@@ -61,15 +61,19 @@ $(RAISE_RESULTS)/raise_2_size.odb: $(RAISE_RESULTS)/raise_2_placed.odb flow/eco_
 raise-round2: $(RAISE_RESULTS)/raise_2_size.odb
 
 # The wire check must fail on round 1's result with one untouched net's patches
-# dropped and one resized buffer's output net left without a wire.
+# dropped and one resized buffer's output net left without a wire, and on the same
+# database with a list of released nets that names that touched net.
 raise-route-check-bad: $(RAISE_RESULTS)/raise_1_vt.odb
 	mkdir -p $(TARGETS_BAD)
-	BASE=$(RAISE_START) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl \
-	  > $(TARGETS_BAD)/raise_wires_make.log 2>&1
+	BASE=$(RAISE_START) ODB=$< BAD=$(TARGETS_BAD)/raise_wires.odb RELEASED=$(TARGETS_BAD)/raise_released.txt \
+	  $(OPENROAD_BATCH) tests/cases/eco/wires_changed.tcl > $(TARGETS_BAD)/raise_wires_make.log 2>&1
 	! BASE=$(RAISE_START) ODB=$(TARGETS_BAD)/raise_wires.odb $(OPENROAD_BATCH) flow/eco_route_check.tcl \
 	  > $(TARGETS_BAD)/raise_wires.log 2>&1
 	grep '^WIRES 1 untouched nets with other wires' $(TARGETS_BAD)/raise_wires.log
 	grep '^WIRES 1 touched nets without a wire' $(TARGETS_BAD)/raise_wires.log
+	! RELEASED=$(TARGETS_BAD)/raise_released.txt BASE=$(RAISE_START) ODB=$(TARGETS_BAD)/raise_wires.odb \
+	  $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(TARGETS_BAD)/raise_released.log 2>&1
+	grep '^ERROR eco_route_check: released net .* is touched by the ECO' $(TARGETS_BAD)/raise_released.log
 
 # The last round's database and SDC as the variant's fill stage, then the flow's own
 # final report (extraction, netlist, SPEF) and GDS. The synthesized netlist is the

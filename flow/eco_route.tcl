@@ -205,6 +205,25 @@ proc eco_detailed_route {route_args} {
   return -options $options $message
 }
 
+# Signal nets named in the violations of a route's DRC report, each once
+proc eco_violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set report [open $drc_report]
+  set names [dict create]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set names [$net getName] 1
+        }
+      }
+    }
+  }
+  close $report
+  return [dict keys $names]
+}
+
 # New places for the cells behind the violations of a route's DRC report: for each
 # violation, the cells within 2 um of it whose signal nets are all in open_nets (the
 # nets that the route was given) go to the nearest free sites of their own row or the

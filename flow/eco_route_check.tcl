@@ -5,6 +5,11 @@
 # new, moved, turned or of another footprint (a swap of Vt keeps the footprint). Every
 # other net must keep its wire exactly, patches included, and every touched net with
 # two pins or more must be routed.
+#
+# A metal ECO's route may give up the held wire of an untouched net that blocks a new
+# pin (eco_route_run.tcl, ECO_ROUTE_RELEASE). With RELEASED naming the file that lists
+# those nets, each of them may have another wire but must be routed, and is counted
+# apart. A listed net that is touched anyway, or that the base does not hold, fails.
 
 proc fail {text} {
   puts "ERROR eco_route_check: $text"
@@ -66,6 +71,20 @@ proc wire_code {block wire} {
   return [list $patches $code]
 }
 
+set released [dict create]
+if {[info exists ::env(RELEASED)] && $::env(RELEASED) ne ""} {
+  if {![file isfile $::env(RELEASED)]} {
+    fail "RELEASED names no file: $::env(RELEASED)"
+  }
+  set file [open $::env(RELEASED)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      dict set released $name 0
+    }
+  }
+  close $file
+}
+
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(BASE)
 set base [[$base_db getChip] getBlock]
@@ -82,6 +101,7 @@ set compared 0
 set touched 0
 set touched_changed 0
 set kept_changed {}
+set released_changed {}
 set unrouted {}
 set base_patches 0
 set eco_patches 0
@@ -101,7 +121,14 @@ foreach net [$block getNets] {
       set is_touched 1
     }
   }
-  if {$is_touched && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+  set is_released [dict exists $released $name]
+  if {$is_released} {
+    if {$is_touched || $base_net eq "NULL"} {
+      fail "released net $name is touched by the ECO or not in the base"
+    }
+    dict set released $name 1
+  }
+  if {($is_touched || $is_released) && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
     lappend unrouted $name
   }
   if {$base_net eq "NULL"} {
@@ -116,8 +143,17 @@ foreach net [$block getNets] {
     if {$code ne $base_code} {
       incr touched_changed
     }
+  } elseif {$is_released} {
+    if {$code ne $base_code} {
+      lappend released_changed $name
+    }
   } elseif {$code ne $base_code} {
     lappend kept_changed $name
+  }
+}
+dict for {name found} $released {
+  if {!$found} {
+    fail "released net $name is not in $::env(ODB)"
   }
 }
 if {$compared == 0} {
@@ -131,6 +167,8 @@ foreach base_net [$base getNets] {
 
 puts "WIRES $compared nets compared with the base, $touched touched ($touched_changed of them with other wires)"
 puts "WIRES patches: $base_patches in the base, $eco_patches in the ECO database"
+puts "WIRES [dict size $released] untouched nets released to the router for new pins, [llength $released_changed]\
+  of them with other wires: [lrange $released_changed 0 9]"
 puts "WIRES [llength $kept_changed] untouched nets with other wires: [lrange $kept_changed 0 9]"
 puts "WIRES [llength $unrouted] touched nets without a wire: [lrange $unrouted 0 9]"
 if {[llength $kept_changed] > 0 || [llength $unrouted] > 0} {

@@ -35,6 +35,48 @@ puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $rout
 # free sites clear of the violation, and its nets lose their wires and get new guides.
 # That database is written as ECO_ROUTE_RETRY for a route in a fresh session: a second
 # detailed route in the same session stopped on DRT-0053.
+#
+# A metal ECO may move no cell. There the nets of each violation lose their wires
+# instead, the held net that blocks a new pin among them (a spare's output was open in
+# the base, so wires ran over it), and the next session routes them all again. The
+# held nets given up so are added to the file ECO_ROUTE_RELEASE, which the wire check
+# reads (eco_route_check.tcl).
+if {$violations > 0 && [env_var_exists_and_non_empty ECO_ROUTE_RETRY]
+    && [env_var_exists_and_non_empty ECO_ROUTE_RELEASE]} {
+  set released [eco_violation_nets $drc_report]
+  if {[llength $released] == 0} {
+    error "eco_route_run.tcl: $violations routing violations, and the report names no net"
+  }
+  source $::env(FLOW_DIR)/grt_prepare.tcl
+  global_route -start_incremental -infinite_cap
+  set held {}
+  foreach name $released {
+    set net [$block findNet $name]
+    if {![dict exists $open_nets $name]} {
+      lappend held $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -infinite_cap
+  set reroute $open_nets
+  foreach name $released {
+    dict set reroute $name 1
+  }
+  set restored [eco_restore_wires $::env(ECO_ROUTE_IN).odb $reroute]
+  puts "ECO route: [llength $restored] untouched nets given back their wires: $restored"
+  set file [open $::env(ECO_ROUTE_RELEASE) a]
+  foreach name $held {
+    puts $file $name
+  }
+  close $file
+  write_db $::env(ECO_ROUTE_RETRY).odb
+  file copy -force $::env(ECO_ROUTE_IN).sdc $::env(ECO_ROUTE_RETRY).sdc
+  puts "ECO route: $violations violations; [llength $released] nets lose their wires, [llength $held] of them\
+    held until now ($held); routed again from $::env(ECO_ROUTE_RETRY).odb"
+  exit 0
+}
 if {$violations > 0 && [env_var_exists_and_non_empty ECO_ROUTE_RETRY]} {
   set moved [eco_move_blocked_cells $drc_report $open_nets]
   if {[llength $moved] == 0} {

@@ -62,14 +62,21 @@ $(METAL_RESULTS)/metal_1_patch.odb: $(METAL_RESULTS)/metal_0_start.odb $(METAL_R
 	  METAL_PATCH=$(abspath $(METAL_RESULTS))/metal_patch.v METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
 	  $(METAL_ORFS) run RUN_SCRIPT=eco/metal/apply_patch.tcl RUN_LOG_NAME_STEM=metal_1_patch
 
-# Detailed route of those nets alone, every other wire held; no cell may move, so a
-# routing violation stops the step. The wire check holds every untouched net to the start.
+# Detailed route of those nets alone, every other wire held. No cell may move: where a
+# held wire blocks a new pin (a spare's output, open in the base), the nets of each
+# violation lose their wires and are routed again, in up to two more sessions, and those
+# held nets are listed in metal_2_released.txt. A violation after the third session
+# stops the step. The wire check holds every other untouched net to the start.
+METAL_RELEASED = $(METAL_RESULTS)/metal_2_released.txt
+
 $(METAL_RESULTS)/metal_2_route.odb: $(METAL_RESULTS)/metal_1_patch.odb flow/eco_route.tcl flow/eco_route_run.tcl \
-  flow/eco_route_check.tcl
-	ECO_ROUTE_IN=$(abspath $(METAL_RESULTS))/metal_1_patch ECO_ROUTE_OUT=$(abspath $(METAL_RESULTS))/metal_2_route \
-	  ECO_ROUTE_TOP_LAYER=$(METAL_TOP_LAYER) \
-	  $(METAL_ORFS) run RUN_SCRIPT=flow/eco_route_run.tcl RUN_LOG_NAME_STEM=metal_2_route
-	BASE=$(METAL_START) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(METAL_LOGS)/metal_2_wires.log 2>&1 \
+  flow/eco_route_check.tcl flow/eco.mk
+	rm -f $(METAL_RELEASED)
+	touch $(METAL_RELEASED)
+	$(call eco_route,$(abspath $(METAL_RESULTS))/metal_1_patch,$(abspath $(METAL_RESULTS))/metal_2_route,\
+	  ECO_ROUTE_RELEASE=$(abspath $(METAL_RELEASED)) ECO_ROUTE_TOP_LAYER=$(METAL_TOP_LAYER) $(METAL_ORFS),metal_2_route)
+	RELEASED=$(METAL_RELEASED) BASE=$(METAL_START) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl \
+	  > $(METAL_LOGS)/metal_2_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(METAL_LOGS)/metal_2_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(METAL_LOGS)/metal_2_wires.log
 	BASE=$(METAL_START) ODB=$@ $(OPENROAD_BATCH) eco/metal/masks.tcl > $(METAL_LOGS)/metal_2_masks.log 2>&1 \

@@ -322,11 +322,15 @@ foreach instance $instances {
   }
 }
 
-# Pairs of cells of one function (and clock) trade spares where that shortens the sum of
-# their distances, since the order of the first choice can leave one far from its target
+# Pairs of cells of one function (and clock) trade spares where that lowers the sum of
+# their squared distances, since the order of the first choice can leave one far from its
+# target. The square weighs one long wire above several short ones: summing plain
+# distances, the result gates of six slots each took the next slot's spare, and the last
+# was left 34 um from its target, 28 ps short of setup.
 proc distance {assignment spare} {
   lassign [centre $spare] x y
-  expr {abs($x - [lindex $assignment 4]) + abs($y - [lindex $assignment 5])}
+  set manhattan [expr {double(abs($x - [lindex $assignment 4]) + abs($y - [lindex $assignment 5]))}]
+  expr {$manhattan * $manhattan}
 }
 for {set pass 0} {$pass < 20} {incr pass} {
   set swaps 0
@@ -363,7 +367,7 @@ foreach assignment $assignments {
   $spare setDoNotTouch 1
   lappend used $spare
   lappend report [format "%-8s %-14s %-30s %-24s %6.1f um from its target" $instance_name $name [$spare getName] \
-    [[$spare getMaster] getName] [expr {1.0 * [distance $assignment $spare] / $dbu}]]
+    [[$spare getMaster] getName] [expr {sqrt([distance $assignment $spare]) / $dbu}]]
 }
 
 dict for {name net} $relock {

@@ -24,15 +24,18 @@ module metal_patch_slot (
 
 wire signed_read = read_3 & ~read_2 & read_1;
 wire signed_s5_n;
-wire signed_s6_n;
+wire signed_s6;
 
+// The cycle 6 flip-flop takes the inverted flag, so that its QN is the flag itself and
+// the result's sign bit passes an XOR, of which every result cluster holds one beside
+// its XNOR
 DFFHQNx1_ASAP7_75t_L u_signed_s5 (.CLK(clock_s5), .D(signed_read), .QN(signed_s5_n));
-DFFHQNx1_ASAP7_75t_L u_signed_s6 (.CLK(clock_s6), .D(~signed_s5_n), .QN(signed_s6_n));
+DFFHQNx1_ASAP7_75t_L u_signed_s6 (.CLK(clock_s6), .D(signed_s5_n), .QN(signed_s6));
 
 assign instruction_1 = read_1 & ~signed_read;
 assign operand_a_31_next = operand_a_31 ^ ~signed_s5_n;
 assign operand_b_31_next = operand_b_31 ^ ~signed_s5_n;
-assign result_31_next = result_31 ^ ~signed_s6_n;
+assign result_31_next = result_31 ^ signed_s6;
 
 endmodule
 

@@ -1,6 +1,8 @@
 # Bad ECO database for the wire check: one untouched net loses its patches, as under a
-# full detailed route, and one buffer is resized and its output net loses its wire
-# Usage: BASE=base.odb ODB=eco.odb BAD=bad.odb openroad -exit tests/cases/eco/wires_changed.tcl
+# full detailed route, and one buffer is resized and its output net loses its wire.
+# With RELEASED set, that file gets a list of released nets that names the resized
+# buffer's output net, which the ECO touched and so may not be listed.
+# Usage: BASE=base.odb ODB=eco.odb BAD=bad.odb [RELEASED=list.txt] openroad -exit tests/cases/eco/wires_changed.tcl
 
 proc fail {text} {
   puts "wires_changed.tcl: $text"
@@ -136,4 +138,9 @@ if {$cut eq "NULL"} {
 odb::dbWire_destroy [$cut getWire]
 
 write_db $::env(BAD)
+if {[info exists ::env(RELEASED)]} {
+  set file [open $::env(RELEASED) w]
+  puts $file [$cut getName]
+  close $file
+}
 puts "wires_changed.tcl: patches of [$victim getName] dropped, wire of [$cut getName] removed, in $::env(BAD)"

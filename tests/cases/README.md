@@ -87,6 +87,6 @@ The folders hold inputs written by hand, each made so that one check must fail o
 | `floorplan` | `scripts/check_floorplan.tcl` (`make check-floorplan-bad`) | settings that let signals reach M9, and a database with two ring address bits swapped |
 | `targets` | the own target scripts (`make targets-bad`) | databases changed by script so that each target misses, among them buffers that drive nothing |
 | `handoff` | the hand-off read-back (`make handoff-check-bad`) | an abstract cut off halfway, one whose clock pin is USE SIGNAL, a GDS without its top cell, and a written SDC with one output budget raised by 10 ps |
-| `eco` | the ECO wire check `flow/eco_route_check.tcl` (`make raise-route-check-bad`, part of `make targets-bad`) | round 1's database with one untouched net's patches dropped and one resized buffer's output net left without a wire |
+| `eco` | the ECO wire check `flow/eco_route_check.tcl` (`make raise-route-check-bad`, part of `make targets-bad`) | round 1's database with one untouched net's patches dropped and one resized buffer's output net left without a wire; the same database with a list of released nets (a metal ECO's) that names that touched net |
 | `flat` | the flat timing of two abutted stages (`make flat-bad`) | stage B's clocks 80 ps later than stage A's |
 | `formal` | the proof on the surviving mutant (`make mutant-proof-bad`) | the SALU with its counter read enable stuck low, and the capture property with `scan_en` free |
