@@ -66,9 +66,36 @@ eco_route = stem=$(1); for attempt in 1 2 3; do \
 	  stem=$$retry; \
 	done; test -f $(2).odb
 
+# Hold pass: the repair times its new nets on estimates, and on the base with spare cells
+# an aim of 20 ps gave -2.2 ps on the extracted route, at a RAM's write enable. Where the
+# route's extracted hold slack (the worst over the corners) is under ECO_HOLD_FLOOR ps,
+# the routed database goes through the repair once more, hold alone, on the flow's
+# extraction of that route for both corners, and its new cells are routed in the same way.
+# The pass then ends the stage whatever its figure, which sign-off judges.
+ECO_HOLD_FLOOR = 10
+ECO_ROUTED = $(ECO_RESULTS)/6_0_eco_routed
+ECO_HOLD_START = $(ECO_RESULTS)/6_0_eco_hold_start
+ECO_HOLD_PLACED = 6_0_eco_hold_placed
+ECO_ROUTE_ORFS = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+
 $(ECO_FILL_ODB): $(ECO_PLACED).odb flow/eco_route.tcl flow/eco_route_run.tcl flow/eco_route_check.tcl
-	$(call eco_route,$(abspath $(ECO_PLACED)),$(abspath $(@:.odb=)),$(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) \
-	  NUM_CORES=$(ECO_THREADS),6_0_eco_route)
+	rm -f $(ECO_ROUTED).hold
+	$(call eco_route,$(abspath $(ECO_PLACED)),$(abspath $(ECO_ROUTED)),$(ECO_ROUTE_ORFS),6_0_eco_route)
+	test -s $(ECO_ROUTED).hold
+	if awk -v slack=$$(cat $(ECO_ROUTED).hold) -v floor=$(ECO_HOLD_FLOOR) 'BEGIN { exit !(slack < floor) }'; then \
+	  echo "ECO hold pass: hold slack $$(cat $(ECO_ROUTED).hold) ps after the route, under $(ECO_HOLD_FLOOR) ps"; \
+	  rm -rf $(ECO_HOLD_START); mkdir -p $(ECO_HOLD_START); \
+	  cp $(ECO_ROUTED).odb $(ECO_HOLD_START)/6_final.odb; \
+	  cp $(ECO_ROUTED).spef $(ECO_HOLD_START)/SS.spef; cp $(ECO_ROUTED).spef $(ECO_HOLD_START)/FF.spef; \
+	  $(ECO_ENV) ECO_SOURCE=$(abspath $(ECO_HOLD_START)) ECO_PARASITICS=$(abspath $(ECO_HOLD_START)) \
+	    ECO_REPAIRS=hold ECO_PLACED_STEM=$(ECO_HOLD_PLACED) \
+	    $(ECO_ROUTE_ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_hold || exit 1; \
+	  $(call eco_route,$(abspath $(ECO_RESULTS))/$(ECO_HOLD_PLACED),$(abspath $(@:.odb=)),$(ECO_ROUTE_ORFS),6_0_eco_hold_route) \
+	    || exit 1; \
+	  echo "ECO hold pass: hold slack $$(cat $(@:.odb=.hold)) ps after its route"; \
+	else \
+	  cp $(ECO_ROUTED).odb $@; cp $(ECO_ROUTED).sdc $(@:.odb=.sdc); cp $(ECO_ROUTED).spef $(@:.odb=.spef); \
+	fi
 	BASE=$(FINAL_ODB) ODB=$@ $(OPENROAD_BATCH) flow/eco_route_check.tcl > $(ECO_LOGS)/6_0_eco_wires.log 2>&1 \
 	  || { grep '^WIRES\|^ERROR' $(ECO_LOGS)/6_0_eco_wires.log; mv $@ $(@:.odb=_rejected.odb); exit 1; }
 	grep '^WIRES' $(ECO_LOGS)/6_0_eco_wires.log

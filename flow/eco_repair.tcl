@@ -276,8 +276,13 @@ puts "ECO cells added by master: $added_masters"
 log_cmd global_route -end_incremental -infinite_cap -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_placed.sdc
+# The stage's hold pass (flow/eco.mk) writes its result under a stem of its own
+set placed_stem 6_0_eco_placed
+if {[env_var_exists_and_non_empty ECO_PLACED_STEM]} {
+  set placed_stem $::env(ECO_PLACED_STEM)
+}
+orfs_write_db $::env(RESULTS_DIR)/$placed_stem.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$placed_stem.sdc
 
 puts "ECO summary ([expr {([clock seconds] - $start_time) / 60}] minutes):"
 puts "  cells added $added, removed $removed, resized $resized, Vt-swapped $swapped,\

@@ -47,6 +47,25 @@ if {$violations > 0 && [env_var_exists_and_non_empty ECO_ROUTE_RETRY]
   if {[llength $released] == 0} {
     error "eco_route_run.tcl: $violations routing violations, and the report names no net"
   }
+  # A held clock net is given up only when the violations name no other held net, so
+  # that the clock tree keeps its wires wherever another net can make room. Its new
+  # wire would change the skew that the clock raise was timed with.
+  set held_clock {}
+  set held_other 0
+  foreach name $released {
+    if {[dict exists $open_nets $name]} {
+      continue
+    }
+    if {[[$block findNet $name] getSigType] eq "CLOCK" || [string match clknet* $name]} {
+      lappend held_clock $name
+    } else {
+      incr held_other
+    }
+  }
+  if {$held_other > 0 && [llength $held_clock] > 0} {
+    puts "ECO route: held clock nets kept this time: $held_clock"
+    set released [lmap name $released {expr {$name in $held_clock ? [continue] : $name}}]
+  }
   source $::env(FLOW_DIR)/grt_prepare.tcl
   global_route -start_incremental -infinite_cap
   set held {}
@@ -138,3 +157,8 @@ puts [format "ECO after the route, extracted: setup WNS %.1f ps, TNS %.1f ps, %d
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 write_sdc -no_timestamp $::env(ECO_ROUTE_OUT).sdc
+
+# The worst hold slack over the corners, for the stage's hold pass (flow/eco.mk)
+set file [open $::env(ECO_ROUTE_OUT).hold w]
+puts $file [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $file

@@ -99,3 +99,27 @@ metal: $(METAL_GDS)
 
 metal-signoff: $(METAL_GDS)
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/mau_metal
+
+# Own targets of the metal stepping: port-register skew under the raised clock's
+# constraints and the scan shift simulation of its netlist, since the patch rewires
+# cells beside the chains' flip-flops. One verdict over the pending list judges them
+# with the others (targets.mk). The patch mapping's bad input runs with the other
+# scripts' bad inputs.
+TARGET_NAMES += metal_clocks_slow metal_clocks_fast metal_scan
+
+targets: metal-targets
+targets-bad: metal-patch-bad
+
+.PHONY: metal-targets
+metal-targets metal-patch-bad: FLOW_THREADS = 4
+
+metal-targets: $(METAL_GDS)
+	mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	$(call run_target,metal_clocks_slow,$(TARGETS_ENV) ODB=$(METAL_ODB) CORNER=slow PARASITICS=$(TARGETS_PARASITICS) \
+	  SDC=eco/func.sdc KEY_PREFIX=metal_ SPEF=$(TARGETS_OUT)/metal_clocks_slow.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
+	$(call run_target,metal_clocks_fast,$(TARGETS_ENV) ODB=$(METAL_ODB) CORNER=fast PARASITICS=$(TARGETS_PARASITICS) \
+	  SDC=eco/func.sdc KEY_PREFIX=metal_ SPEF=$(TARGETS_OUT)/metal_clocks_fast.spef $(OPENROAD_BATCH) scripts/targets/clocks.tcl) \
+	$(call run_target,metal_scan,$(TARGETS_ENV) ODB=$(METAL_ODB) CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_OUT)/metal_scan \
+	  KEY_PREFIX=metal_ THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh) \
+	exit $$failed

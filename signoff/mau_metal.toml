@@ -13,7 +13,8 @@ gds = "build/flow/results/asap7/mau/metal/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/mau/raise/6_final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = """The metal stepping changes only wires and vias of the clock raise's delivered database, so that the stepping reuses every base-layer mask. Every cell keeps its master, place and orientation, taps and fill included, and the patch uses only spare cells placed in the base. Ports, pins and pin order stay, so that the stage still abuts its neighbours. The outline and the clock tree stay as built, because the spare flip-flops were clocked in the base and the patch adds no clock wire."""
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = """The metal stepping changes only wires and vias of the clock raise's delivered database, so that the stepping reuses every base-layer mask. Every cell keeps its master, place and orientation, taps and fill included, and the patch uses only spare cells placed in the base. Ports, pins and pin order stay, so that the stage still abuts its neighbours. The outline and the clock tree stay as built, because the spare flip-flops were clocked in the base and the patch adds no clock wire. The patch routes on M1 to M7 (the block's routing layers, flow/metal.mk), and its wires and vias change the masks of M1 to M7 and V1 to V6 (eco/metal/masks.tcl counts them); the layers listed are the mask layers that the patch may not change: V0 under the cells, and V7 to Pad, which carry only the power grid and the macros' own shapes."""
 
 [[mode]]
 name = "func"
