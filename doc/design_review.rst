@@ -162,7 +162,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
 Hand-off review
 ===============
 
-Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget.
+Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R39, for weaknesses that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
    * - R36
      - A spare's output is open in the base, so the base's wires run over it. When a patch uses the spare, the held wire blocks the new pin, and the metal stepping's first route left 2 shorts on M2 at two result XNORs.
      - medium
-     - The metal route gives up the wires of the nets in each violation, the blocking held net among them, and routes them again in a new session; no cell moves. The nets given up are listed (``metal_2_released.txt``), and the wire check (``flow/eco_route_check.tcl``) lets them, and no other untouched net, have new wires. ``make raise-route-check-bad`` shows the check failing on a list that names a touched net.
+     - The metal route gives up the wires of the nets in each violation, the blocking held net among them, and routes them again in a new session; no cell moves. A held clock net is given up only when the violations name no other held net, so that the clock tree keeps its wires where another net can make room. The nets given up are listed (``metal_2_released.txt``), and the wire check (``flow/eco_route_check.tcl``) lets them, and no other untouched net, have new wires. ``make raise-route-check-bad`` shows the check failing on a list that names a touched net.
      - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. ``make raise-route-check-bad`` fails as it should. Open.
    * - R37
      - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
@@ -248,6 +248,11 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - low
      - None yet. Every run whose expectations differ between the instruction sets (``alu``, ``signed``, ``workload``, and ``ring``'s script) has its metal files, and the case generator writes them.
      - Open, listed as a weakness.
+   * - R39
+     - On the base with spare cells, the ECO stage's hold repair reached its 20 ps aim on estimates and left -2.2 ps at FF on the extracted route, at one SRAM write enable (``u_control.u_table_engine.entry_write_s3[3]`` to ``u_action.gen_way[3].u_action_bank.u_ram/we_in``). The repair times each net that it changes on estimates, and where the routed wire differs from the estimate the figure moves after the route. Why this path moved by 22 ps was not traced.
+     - high
+     - A hold pass in the ECO stage (``flow/eco.mk``): where the route's extracted hold slack is under 10 ps, the routed result goes through the same repair once more, hold alone, on the flow's extraction of that route, and its new cells are routed in the same way. The wire check then holds every untouched net to the routed base.
+     - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The sign-off figure is in the record. Open until the release build signs off.
 
 Status
 ======

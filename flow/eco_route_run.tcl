@@ -25,9 +25,17 @@ set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_TOP_LAYER]} {
   lappend route_args -top_routing_layer $::env(ECO_ROUTE_TOP_LAYER)
 }
-eco_detailed_route $route_args
-set violations [detailed_route_num_drvs]
-puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $route_start}] s"
+# A round that changed no net leaves the router nothing, and the router stops on a
+# database without guides (DRT-0626), so the route is left out and the database goes on
+# as it is.
+if {[dict size $open_nets] == 0} {
+  set violations 0
+  puts "ECO detailed route: no net without a wire, route left out"
+} else {
+  eco_detailed_route $route_args
+  set violations [detailed_route_num_drvs]
+  puts "ECO detailed route: $violations violations, [expr {[clock seconds] - $route_start}] s"
+}
 
 # A new cell can land under a held wire that leaves one of its pins no access, and the
 # router then shorts the new net to the held one, which it may not move. Such a cell

@@ -123,3 +123,14 @@ metal-targets: $(METAL_GDS)
 	$(call run_target,metal_scan,$(TARGETS_ENV) ODB=$(METAL_ODB) CHAINS=$(TARGETS_CHAINS) WORK=$(TARGETS_OUT)/metal_scan \
 	  KEY_PREFIX=metal_ THREADS=$(FLOW_THREADS) scripts/targets/scan_sim.sh) \
 	exit $$failed
+
+# The spare map: every spare cell over the metal stepping's layout, those that the patch
+# uses apart from the free ones (flow/spare_map.tcl). The picture is committed with the
+# run record as runs/images/metal1_spare_map.png.
+SPARE_MAP = build/images/metal1_spare_map.png
+
+.PHONY: spare-map
+spare-map: $(METAL_ODB)
+	mkdir -p $(dir $(SPARE_MAP))
+	ODB=$(METAL_ODB) IMAGE=$(SPARE_MAP) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -gui flow/spare_map.tcl

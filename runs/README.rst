@@ -377,3 +377,23 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 0 untouched nets changed; drc, lvs, routing and frozen pass
      - 9,518
      - `Release 1.2, clean build <2026-12-22-release-1-2-clean.rst>`_
+   * - base with spare cells, first build
+     - 0b1884a (existing build folder, synthesis of release 1.2 kept)
+     - placement to GDS with spares, ECO stage; signoff run
+     - +47.1 (sign-off, SS)
+     - 0
+     - -2.2 (sign-off, FF)
+     - 0
+     - drc, lvs and routing pass (with the GDS rebuilt)
+     - not read
+     - `Metal stepping 1, first build <2026-12-22-metal-stepping-1.rst>`_
+   * - metal stepping 1, first build
+     - 0b1884a (existing build folder)
+     - clock raise on that base (``SIGNOFF PASS``, 30 checks); patch through 103 spares and its route; sign-off not run
+     - +3.3 at 888.9 ps (flow, extracted)
+     - 0
+     - +9.0 (flow, extracted)
+     - 0
+     - 0 router violations after the second route session; wire check passes with 2 held nets given up
+     - not read
+     - `Metal stepping 1, first build <2026-12-22-metal-stepping-1.rst>`_

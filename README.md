@@ -59,12 +59,13 @@ The project needs the tools of an ASAP7 OpenROAD installation (`yosys`, `openroa
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | flow stages; each reads the database the stage before it saved |
-| `make eco` | the base's ECO stage on the routed base: hold repair to 20 ps against sign-off's budgets on sign-off's extraction (`signoff run -D stage=base --only parasitics`), in the flow variant `eco`. Only new cells move, only their nets are routed again in a session of their own, and the wire check holds every other wire to the routed base's. Its result is the delivered base, which `signoff/mau.toml` signs off |
+| `make eco` | the base's ECO stage on the routed base: hold repair to 20 ps against sign-off's budgets on sign-off's extraction (`signoff run -D stage=base --only parasitics`), in the flow variant `eco`. Only new cells move, only their nets are routed again in a session of their own, and the wire check holds every other wire to the routed base's. Where the route's extracted hold slack is under 10 ps, the routed result goes through a hold pass (the same repair, hold alone, on the flow's extraction of that route) and its new cells are routed the same way. Its result is the delivered base, which `signoff/mau.toml` signs off |
 | `make raise`, `make raise-signoff` | the clock-raise revision at 1.125 GHz: ECO rounds on a copy of the delivered base in the flow variant `raise` (round 1 swaps Vt; round 2 adds delay cells and sizes, then routes only the changed nets, and its wire check holds every other wire to the start's; `make raise-route-check-bad` shows the wire check failing on a bad input), and its sign-off with `signoff/mau_eco.toml` |
-| `make signoff` | builds both revisions to GDS, runs the whole sign-off of each, then the four-state reset check, the own target scripts (with the clock raise's budget and skew targets) and scan shift simulation, the flat timing of two abutted stages and the proof on the surviving mutant, and their failures on bad inputs; an own target's miss counts as open, not failed, when `signoff/pending` lists it under its key |
+| `make metal`, `make metal-signoff`, `make metal-patch-bad`, `make spare-map` | metal stepping 1 (SMIN, SMAX): the new RTL's synthesis, the patch (`eco/metal/patch.v`) mapped onto the nearest free spare cells of the clock raise's delivered database, the route of the changed nets alone with every other wire held, the wire check and the count of changed mask layers, in the flow variant `metal`; its sign-off with `signoff/mau_metal.toml`; the mapping's failure on a patch gate with no spare; the picture of the spare map |
+| `make signoff` | builds the three revisions to GDS, runs the whole sign-off of each, then the base's netlist check, the four-state reset check, the own target scripts (with the clock raise's budget and skew targets and the metal stepping's skew and scan targets) and scan shift simulation, the flat timing of two abutted stages and the proof on the surviving mutant, and their failures on bad inputs; an own target's miss counts as open, not failed, when `signoff/pending` lists it under its key |
 | `make flat`, `make flat-bad` | the project's own flat timing of two abutted stages of each revision in OpenSTA, on sign-off's netlist and SPEF, inside each stage and across the boundary, at SS and FF in both modes, over clock skews between the stages (not a sign-off check) |
 | `make mutant-proof`, `make mutant-proof-bad` | k-induction proofs (SymbiYosys) that the surviving mutant changes no port in functional use |
-| `make handoff`, `make handoff-check`, `make handoff-check-bad` | for each revision in `build/handoff/base` and `build/handoff/raise`: GDS, abstract LEF, Liberty at SS and FF (each written in a session of its own, with the clock ports undriven), netlist, sign-off's SPEF for each corner, and a standalone SDC for each mode and corner; then each view read back in OpenROAD and KLayout (`readback.txt`), the SDC timed against the project's in a session without the sign-off installation. Run after the sign-off of each revision |
+| `make handoff`, `make handoff-check`, `make handoff-check-bad` | for each revision in `build/handoff/base`, `build/handoff/raise` and `build/handoff/metal`: GDS, abstract LEF, Liberty of the `func` and `shift` modes at SS and FF (each written in a session of its own, with the clock ports undriven), netlist, sign-off's SPEF for each corner, and a standalone SDC for each mode and corner; then each view read back in OpenROAD and KLayout (`readback.txt`), the SDC timed against the project's in a session without the sign-off installation. Run after the sign-off of each revision |
 | `make slots16-maps` | placement at 16 slots with its density and congestion maps (review R9) |
 
 ## Layout of the repository
@@ -75,7 +76,7 @@ The project needs the tools of an ASAP7 OpenROAD installation (`yosys`, `openroa
 | `macros/` | simulation models of the two kit macros that ship without one |
 | `model/` | Python reference model and the case generator |
 | `tb/`, `tests/` | the self-checking testbench, generated cases, four-state reset check |
-| `constraints/`, `eco/` | SDC for the `func` and `shift` modes, and the clock raise's constraints and ECO rounds |
+| `constraints/`, `eco/` | SDC for the `func` and `shift` modes, the clock raise's constraints and ECO rounds, and metal stepping 1's patch and its scripts (`eco/metal/`) |
 | `flow/`, `scripts/` | flow settings and hook scripts, floorplan check, own target scripts, scan shift simulation, flat timing |
 | `formal/` | the proof on the surviving mutant |
 | `signoff/` | sign-off configuration and the locked limits |
