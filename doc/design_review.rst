@@ -212,7 +212,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Release 1.2's layout holds no spare cells. A functional fix found after the base layers are taped out would need a full mask set for every copy of the stage.
      - high
      - The base places spare cells after global placement (*Jacana-MAU Specification*, "Spare cells"), and metal stepping 1 proves them with a real change made in wires and vias alone: signed MIN and MAX on the clock raise's delivered database (``make metal``, sign-off configuration ``signoff/mau_metal.toml`` with ``frozen`` keeping ``base_layers``).
-     - Build of this commit's parent flow (run record "Metal stepping 1, first build"): the base placed 377 spares and 94 ties in 42 clusters. The clock raise on it signs off (``SIGNOFF PASS``, 30 checks). The base misses hold at FF by 2.2 ps on one SRAM write enable after its ECO stage, so it does not sign off yet. Metal stepping 1 routed with 103 spares and flow timing of +3.3 ps setup and +9.0 ps hold; its sign-off has not run. Open.
+     - Build of this commit's parent flow (run record "Metal stepping 1, first build"): the base placed 377 spares and 94 ties in 42 clusters. The clock raise on it signs off (``SIGNOFF PASS``, 30 checks). The base misses hold at FF by 2.2 ps on one SRAM write enable after its ECO stage, so it does not sign off yet. Metal stepping 1 routed with 103 spares and flow timing of +3.3 ps setup and +9.0 ps hold; its sign-off has not run. Record "Release 1.3, first build": the delivered base with the ECO stage's hold pass signs off (``SIGNOFF PASS``, 28 checks, hold +19.9 ps at FF), with 81,875 placed cells and 471 spares; the clock raise is that base unchanged. Open until metal stepping 1 signs off.
    * - R32
      - The hand-off of release 1.2 gives Liberty views of the ``func`` mode alone, so a chip that integrates from the abstract cannot time the scan hops between stages in shift.
      - medium
@@ -252,7 +252,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - On the base with spare cells, the ECO stage's hold repair reached its 20 ps aim on estimates and left -2.2 ps at FF on the extracted route, at one SRAM write enable (``u_control.u_table_engine.entry_write_s3[3]`` to ``u_action.gen_way[3].u_action_bank.u_ram/we_in``). The repair times each net that it changes on estimates, and where the routed wire differs from the estimate the figure moves after the route. Why this path moved by 22 ps was not traced.
      - high
      - A hold pass in the ECO stage (``flow/eco.mk``): where the route's extracted hold slack is under 10 ps, the routed result goes through the same repair once more, hold alone, on the flow's extraction of that route, and its new cells are routed in the same way. The wire check then holds every untouched net to the routed base.
-     - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The sign-off figure is in the record. Open until the release build signs off.
+     - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The base's ``--record`` sign-off on that build ended ``SIGNOFF PASS`` with hold +19.9 ps at FF. Passes on that build; the release build is still to come.
 
 Status
 ======

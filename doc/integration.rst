@@ -618,7 +618,7 @@ Spare cells and metal fixes
 
 The base holds 377 spare cells and 94 tie cells in 42 clusters, placed after global placement beside the logic that is likeliest to change (*Jacana-MAU Specification*, "Spare cells"). Every spare cell is named ``spare_<cluster>_<cell>_<n>``, its tie cells ``spare_<cluster>_tie<n>``. The spare map (``runs/images/metal1_spare_map.png``, from ``flow/spare_map.tcl``) shows them over the routed layout of metal stepping 1, the free ones apart from the ones that the stepping uses. Free spares have their inputs tied low and their outputs open; the spare flip-flops are clocked from their cluster's clock gate, and are not in the scan chains.
 
-Metal stepping 1 is made from the clock raise's delivered database by ``make metal``, and signed off by ``make metal-signoff`` with ``signoff/mau_metal.toml``. Its figures are in the run record "Metal stepping 1".
+Metal stepping 1 is made from the clock raise's delivered database by ``make metal``, and signed off by ``make metal-signoff`` with ``signoff/mau_metal.toml``. Its figures so far are in the run records "Metal stepping 1, first build" and "Release 1.3, first build"; its sign-off has not run yet.
 
 A metal fix
 -----------
@@ -629,7 +629,7 @@ A functional fix that must reuse the base-layer masks is made on the delivered d
 #. Write the change as logic at the delivered netlist's own signals in ``eco/metal/patch.v``: pins of registers and macros that exist in the database, register QN where the register is a scan flip-flop. Bind each port of the patch to its pin in the table near the top of ``eco/metal/apply_patch.tcl`` (``net`` reads a pin's net, ``drive`` moves a pin onto the patch's output, ``clock`` names a register whose clock gate a spare flip-flop must share). Prefer structures that the nearest clusters hold twice (metal stepping 1 stores the cycle 6 flag inverted, so that the result's sign bit passes the result cluster's XOR and not a XNOR that a neighbouring slot also wants).
 #. ``make build/flow/results/asap7/mau/metal/metal_patch.v`` maps the patch onto the spare gates' functions. Its log beside it must show only spare functions, and DFFHQNx1 for the flip-flops.
 #. Name the registers whose next state changes in ``METAL_CHANGED`` (``flow/metal.mk``). ``make metal-synth`` synthesizes the new RTL and builds the reference netlist for ``equiv`` from the base's netlist and those registers' cones (``eco/metal/hybrid_netlist.py``).
-#. ``make metal`` runs the ECO: ``metal_1_patch.log`` lists each patch cell with its spare and its distance from its target, and must end with no cell left without a load; ``metal_2_route.log`` must end with no routing violation (nets of a violation lose their wires and are routed again in up to two more sessions, ``metal_2_route_2.log`` and ``_3``; ``metal_2_released.txt`` lists the held nets given up so), then setup and hold on the extracted wires; ``metal_2_wires.log`` must say ``WIRES PASS``; ``metal_2_masks.log`` lists the layers whose wiring changed, which go into ``layers`` under ``[frozen]`` in the stepping's sign-off configuration.
+#. ``make metal`` runs the ECO: ``metal_1_patch.log`` lists each patch cell with its spare and its distance from its target, and must end with no cell left without a load; ``metal_2_route.log`` must end with no routing violation (nets of a violation lose their wires and are routed again in up to two more sessions, ``metal_2_route_2.log`` and ``_3``; ``metal_2_released.txt`` lists the held nets given up so; a held clock net is given up only when no other held net blocks, and any clock net in that list needs the stepping's clock skew checked again), then setup and hold on the extracted wires; ``metal_2_wires.log`` must say ``WIRES PASS``; ``metal_2_masks.log`` lists the layers whose wiring changed, which go into ``layers`` under ``[frozen]`` in the stepping's sign-off configuration.
 #. ``make metal-signoff`` must end ``SIGNOFF PASS``, with ``frozen`` holding ``base_layers``, ports, pins, pin order, outline and clock tree to the start and every layer not listed, ``equiv`` against the reference netlist and ``rtl`` against the new RTL.
 #. ``make flat``, ``make handoff``, ``make handoff-check`` for the stepping, as for the other revisions.
 

@@ -26,5 +26,5 @@ Each release is one commit of this repository. Its databases, views and figures 
      - Signed off in the same build and runs, hold at FF +19.4 ps, setup +16.4 ps at 888.9 ps.
    * - 1.3
      - not released
-     - In progress: spare cells in the base; hold at FF -2.2 ps on one SRAM pin in the first build, so not signed off. Record "Metal stepping 1, first build".
-     - The clock raise on the new base signs off (``SIGNOFF PASS``, 30 checks). Metal stepping 1 is routed; not yet signed off.
+     - In progress. Spare cells in the base, and a hold pass in its ECO stage. The first build from an empty folder (at 59847ba, resumed at 4661e7e) signs off the delivered base (``SIGNOFF PASS``, 28 checks, hold at FF +19.9 ps, setup +47.1 ps). Record "Release 1.3, first build".
+     - The clock raise of that build is the delivered base unchanged (both rounds found nothing to do at 888.9 ps); its ``frozen`` check passes, and its whole sign-off has not run yet. Metal stepping 1 was being built when the record was written.

@@ -397,3 +397,23 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations after the second route session; wire check passes with 2 held nets given up
      - not read
      - `Metal stepping 1, first build <2026-12-22-metal-stepping-1.rst>`_
+   * - release 1.3, first build: delivered base with spare cells
+     - 59847ba, resumed at 4661e7e in the same build folder
+     - make signoff from an empty build folder to the delivered base, with the ECO stage's hold pass; signoff --record from 4661e7e
+     - +47.1 (sign-off, SS)
+     - 0
+     - +19.9 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 untouched nets changed; drc, lvs and routing pass
+     - 9,578.6
+     - `Release 1.3, first build <2026-12-23-release-1-3-build.rst>`_
+   * - release 1.3, first build: clock raise
+     - 4661e7e (resumed build)
+     - rounds 1 and 2 changed nothing; route left out; frozen alone
+     - +11.2 at 888.9 ps (flow, extracted)
+     - 0
+     - +19.9 (flow, extracted)
+     - 0
+     - no net routed; wire check passes; frozen passes
+     - 9,578.6
+     - `Release 1.3, first build <2026-12-23-release-1-3-build.rst>`_

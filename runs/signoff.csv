@@ -3,19 +3,19 @@ mau,bench_latency_cycles,7
 mau,bench_vector_rate_pct,100
 mau,bench_window_end_ns,10117
 mau,bench_window_start_ns,8215
-mau,cell_area_um2,9517.91
+mau,cell_area_um2,9578.62
 mau,core_area_um2,38752.5
 mau,die_area_um2,39614.8
 mau,excepted_endpoints,372
 mau,exceptions,9
-mau,hold_slack_ns,0.014613
+mau,hold_slack_ns,0.019931
 mau,max_delays_ns,15.9259
 mau,period_ns,0.9259
-mau,power_mw,97.8661
-mau,setup_slack_ns,0.05235
+mau,power_mw,97.8961
+mau,setup_slack_ns,0.047072
 mau,synth_cells,66484
 mau,timed_endpoints,29688
-mau,wire_length_um,721385
+mau,wire_length_um,723510
 mau_eco,bench_latency_cycles,7
 mau_eco,bench_vector_rate_pct,100
 mau_eco,bench_window_end_ns,10117

@@ -1,0 +1,82 @@
+========================
+Release 1.3, first build
+========================
+
+The first ``make signoff`` for release 1.3, from an empty build folder in a new clone. It is not the release build: the clock raise's route stopped it, and it was resumed at a later commit (below). Release 1.3 is not marked.
+
+Build
+=====
+
+The repository was cloned at 59847ba into a new folder, with ``build`` a link to an empty folder. ``make signoff`` ran there from 20:53:32 and stopped with exit status 2 at 00:48:06 (3 h 55 min), in round 2 of the clock raise. Each step took about twice as long as in the build of record "Release 1.2, clean build" on this kind of machine (the base's detailed route 80 min against 31, the clock tree 32 min against 14); nothing else large ran beside it until the base was delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Outcome
+   * - synthesis
+     - 20:56:45
+     - the netlist is release 1.2's: ``scripts/netlist/same_netlist.sh`` printed ``SAME``, with the hash in ``tests/cases/netlist/base_netlist.sha256``
+   * - floorplan, placement with spare cells
+     - 21:17:57
+     - 377 spare cells and 94 tie cells in 42 clusters (``flow/spares.tcl``)
+   * - clock tree
+     - 21:50:16
+     - 32 min
+   * - global route
+     - 22:04:15
+     - no overflow
+   * - detailed route (14 threads)
+     - 23:24:05
+     - 80 min, 0 violations, 33.0 GB at the peak
+   * - routed base: final report, GDS
+     - 23:34:17
+     -
+   * - sign-off's extraction of the routed base (``--only parasitics``)
+     - 23:35:46
+     -
+   * - base's ECO stage: repair
+     - 23:43:01
+     - before, on sign-off's extraction: setup +46.5 ps, hold +9.6 ps at FF. 317 cells added (306 ``HB4xp67``, 7 ``HB1xp67``, 4 ``BUFx2``), none removed, resized or moved; 619 nets to route again. The repair read +20.0 ps of hold with its new nets estimated
+   * - base's ECO stage: route
+     - 00:14:41
+     - first session 1 violation (1,639 s); ``wire51688`` moved clear of it; second session 0 violations (153 s). On the flow's extraction: setup +47.1 ps, hold -2.2 ps at FF on ``u_control.u_table_engine.entry_write_s3[3]`` to ``u_action.gen_way[3].u_action_bank.u_ram/we_in``, as in the build of record "Metal stepping 1, first build"
+   * - base's ECO stage: hold pass (design review R39)
+     - 00:27:06
+     - the repair, hold alone, on the flow's extraction of that route: 20 cells added (``HB4xp67``), 40 nets routed again (0 violations, 346 s); after its route setup +47.1 ps and hold +19.9 ps
+   * - wire check, delivered base: final report, GDS
+     - 00:39:57
+     - ``WIRES PASS``: 643 nets touched of 82,488, every other wire the routed base's
+   * - clock raise, round 1
+     - 00:42:21
+     - setup +11.2 ps at 888.9 ps and hold +19.9 ps on the delivered base; no cell swapped
+   * - clock raise, round 2
+     - 00:48:06
+     - no cell added, resized or moved (hold already above the 18 ps aim). The route session then had no net to route, and the detailed router stopped on a database without guides (``DRT-0626``). ``make signoff`` ended with exit status 2
+
+Commit 4661e7e leaves the route out when no net lacks a wire (``flow/eco_route_run.tcl``). The clone was brought to that commit, and the script's date set back to before the base's ECO stage, so that make would not redo a stage whose route had nets and so ran the same code; ``make signoff`` was started again in the same build folder at 01:30:12. A stray ``make -n signoff`` in the clone had run ``signoff run signoff/mau.toml`` into ``build/signoff/mau`` for 30 minutes before that (``-n`` runs recipe lines that call make); it was stopped, and the resumed build runs that sign-off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (resumed build)
+     - Ended
+     - Outcome
+   * - clock raise, round 2 route, wire check, final report, GDS
+     - 01:45
+     - route left out; ``WIRES PASS`` with 0 nets touched; setup +11.2 ps at 888.9 ps and hold +19.9 ps on the flow's extraction. The clock raise is the delivered base as it is, in other bytes of the same content
+   * - metal stepping 1: patch onto the spare cells
+     - 01:46:35
+     - 103 spare cells used, 9 functions; 263 nets to route, none left without a load (the same mapping as in the first build)
+
+Sign-off runs on this build
+===========================
+
+``signoff run signoff/mau.toml --record -j 4`` ran from the clone, with the lock compared, from 00:40 to 01:34 beside the clock raise: ``SIGNOFF PASS mau: 28 passed``. Setup +47.1 ps at SS, hold +19.9 ps at FF, 9,578.6 um2 of cells, 723,510 um of wire, 97.9 mW on the workload. It wrote its figures to ``runs/signoff.csv`` (the base's rows change from release 1.2's: cell area, hold and setup slack, power, wire length).
+
+``signoff run signoff/mau_eco.toml --only frozen`` on the clock raise: ``PASS frozen 6 of 6 items``, with a start equal in content to the final layout.
+
+``scripts/targets/cells.tcl`` on the delivered base, by hand: 81,875 placed cells (at most 82,318), 471 spare cells (377 gates and flip-flops, 94 ties), ``dead_cells`` 0 with the tree builder's 418 dummy loads apart, SLVT 0.78%, starting utilization 47.95%.
+
+Not run yet on this build: the plain sign-off of each level inside ``make signoff``, the sign-off of the clock raise and of metal stepping 1, the own targets, flat timing, hand-off and the spare map picture. The resumed ``make signoff`` was still running when this record was written.
