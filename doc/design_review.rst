@@ -237,7 +237,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - A spare's output is open in the base, so the base's wires run over it. When a patch uses the spare, the held wire blocks the new pin, and the metal stepping's first route left 2 shorts on M2 at two result XNORs.
      - medium
      - The metal route gives up the wires of the nets in each violation, the blocking held net among them, and routes them again in a new session; no cell moves. A held clock net is given up only when the violations name no other held net, so that the clock tree keeps its wires where another net can make room. The nets given up are listed (``metal_2_released.txt``), and the wire check (``flow/eco_route_check.tcl``) lets them, and no other untouched net, have new wires. ``make raise-route-check-bad`` shows the check failing on a list that names a touched net.
-     - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. ``make raise-route-check-bad`` fails as it should. Open.
+     - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. Record "Release 1.3, first build": with the clock net kept held in the second session, that session left one violation naming only the clock net, which was then given up for a third session, so keeping the clock's wire did not succeed there. ``make raise-route-check-bad`` fails as it should. Open.
    * - R37
      - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
      - low

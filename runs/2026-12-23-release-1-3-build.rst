@@ -69,6 +69,9 @@ Commit 4661e7e leaves the route out when no net lacks a wire (``flow/eco_route_r
    * - metal stepping 1: patch onto the spare cells
      - 01:46:35
      - 103 spare cells used, 9 functions; 263 nets to route, none left without a load (the same mapping as in the first build)
+   * - metal stepping 1: route, sessions 1 and 2
+     - 02:27
+     - session 1: 2 violations (1,598 s); the held net ``net38993`` given up, the held clock net ``clknet_leaf_1_u_execute.clock_out`` kept. Session 2: 1 violation (744 s), which named only the clock net as held, so it was given up. Session 3 was running when this record was written
 
 Sign-off runs on this build
 ===========================

@@ -45,7 +45,7 @@ Open:
 - Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its first `make signoff` from an empty build folder (record "Release 1.3, first build" in `runs/`) ran at 59847ba and stopped in the clock raise's round 2, whose route had no net to route; commit 4661e7e leaves such a route out, and the build was resumed at that commit in the same folder, so it is not the clean build that the release needs. On that build so far:
   - The delivered base with spare cells signs off: `signoff run signoff/mau.toml --record` ended `SIGNOFF PASS` with 28 checks, setup +47.1 ps at SS and hold +19.9 ps at FF. Its ECO stage first left -2.2 ps of hold on one SRAM write enable, as in the build of record "Metal stepping 1, first build"; the stage's new hold pass (design review R39) repaired it on the route's extraction. 81,875 placed cells (at most 82,318), 471 spare cells apart, `dead_cells` 0 (own `cells.tcl`, run by hand). The synthesized netlist is release 1.2's (`SAME`).
   - The clock raise found nothing to do at 888.9 ps (setup +11.2 ps, hold +19.9 ps on the flow's extraction), so it is the delivered base unchanged; its `frozen` check passes alone. Its whole sign-off has not run on this build.
-  - Metal stepping 1 maps onto 103 spare cells as before; its route, sign-off (with `frozen.layers` now set to the mask layers that may not change), flat timing, hand-off views and the spare map picture had not run when this was written. In the build of record "Metal stepping 1, first build" it routed with flow timing of +3.3 ps setup and +9.0 ps hold, 13 mask layers changed, and one clock leaf net given up for a new pin; the route now gives up a held clock net only when no other held net blocks.
+  - Metal stepping 1 maps onto 103 spare cells as before. Its route needed a third session: keeping the clock leaf net held in the second left one violation, which named only that net, so it was given up after all; the third session, the wire check, sign-off (with `frozen.layers` now set to the mask layers that may not change), flat timing, hand-off views and the spare map picture had not run when this was written. In the build of record "Metal stepping 1, first build" it routed with flow timing of +3.3 ps setup and +9.0 ps hold, 13 mask layers changed, and one clock leaf net given up for a new pin; the route now gives up a held clock net only when no other held net blocks.
   - Not run yet: the sign-off of the clock raise and of metal stepping 1, the own targets, `make flat`, hand-off, and the `--record` and `--release` runs of the clock raise and metal stepping 1.
 - One mutant survives in every draw: the SALU counter regfile's read enable stuck high. `make mutant-proof` proves by k-induction that it changes no port while `scan_en` is low, and shows that it can reach the ports when `scan_en` rises with a counter read in flight. The bench may not drive scan in functional tests, so no test kills it, and it stays listed as a survivor.
 - The flat timing (`make flat`) is the project's own model of two abutted stages, with a fixed clock skew and M6 chip wiring for the ring and scan hops. It does not replace the chip's flat timing with its own tree and extraction. On M4 the scan hops of release 1.1's clock raise missed setup at SS, so the integration notes ask for M6 or above.
