@@ -162,7 +162,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
 Hand-off review
 ===============
 
-Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R39, for weaknesses that its work found.
+Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R40, for weaknesses that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,11 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - high
      - A hold pass in the ECO stage (``flow/eco.mk``): where the route's extracted hold slack is under 10 ps, the routed result goes through the same repair once more, hold alone, on the flow's extraction of that route, and its new cells are routed in the same way. The wire check then holds every untouched net to the routed base.
      - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The base's ``--record`` sign-off on that build ended ``SIGNOFF PASS`` with hold +19.9 ps at FF. Passes on that build; the release build is still to come.
+   * - R40
+     - Metal stepping 1 stores each slot's cycle 6 signed flag inverted in its spare flip-flop, so that the result's sign bit passes an XOR of the result cluster, while the RTL stored the flag itself. Sign-off's ``equiv`` and ``rtl`` match no register that holds the opposite value of its partner, so the 12 spare flip-flops stayed unmatched and the 12 result sign bits behind them (``u_execute.vector_out[31]``, ``[63]`` and so on) unproved: both checks failed on the first build of release 1.3.
+     - high
+     - The stepping's RTL holds the flag inverted (``signed_n_s6`` in ``rtl/mau_execute.v``, behind ``MAU_SIGNED_MINMAX``), so that the layout and the RTL hold the same value in every register. The base's RTL is unchanged, and its synthesized netlist stays release 1.2's.
+     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). Open until both pass on the release build.
 
 Status
 ======

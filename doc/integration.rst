@@ -626,7 +626,7 @@ A metal fix
 A functional fix that must reuse the base-layer masks is made on the delivered database of the stepping that it follows, as metal stepping 1 was made on the clock raise. The steps, with what to check after each:
 
 #. Change the RTL behind a define, and give the new stepping its own design file (``design_metal.json`` sets ``MAU_SIGNED_MINMAX`` for the design and the bench). Add the new behaviour to the model and write the cases (``make cases``), with ``*.metal.*`` files for each run whose expectations differ. Run ``signoff run signoff/mau_metal.toml --only design,bench,mutants,coverage``, and the same with ``signoff/mau.toml``: both instruction sets must pass. The bench falls back to the base's case file where a run has no metal file, so check that every run that should differ has one.
-#. Write the change as logic at the delivered netlist's own signals in ``eco/metal/patch.v``: pins of registers and macros that exist in the database, register QN where the register is a scan flip-flop. Bind each port of the patch to its pin in the table near the top of ``eco/metal/apply_patch.tcl`` (``net`` reads a pin's net, ``drive`` moves a pin onto the patch's output, ``clock`` names a register whose clock gate a spare flip-flop must share). Prefer structures that the nearest clusters hold twice (metal stepping 1 stores the cycle 6 flag inverted, so that the result's sign bit passes the result cluster's XOR and not a XNOR that a neighbouring slot also wants).
+#. Write the change as logic at the delivered netlist's own signals in ``eco/metal/patch.v``: pins of registers and macros that exist in the database, register QN where the register is a scan flip-flop. Bind each port of the patch to its pin in the table near the top of ``eco/metal/apply_patch.tcl`` (``net`` reads a pin's net, ``drive`` moves a pin onto the patch's output, ``clock`` names a register whose clock gate a spare flip-flop must share). Prefer structures that the nearest clusters hold twice (metal stepping 1 stores the cycle 6 flag inverted, so that the result's sign bit passes the result cluster's XOR and not a XNOR that a neighbouring slot also wants). A register that the patch stores inverted must be stored inverted in the RTL too: sign-off's ``equiv`` and ``rtl`` match no register that holds the opposite value of its partner, and on the first build of release 1.3 they left the 12 spare flip-flops and the 12 result sign bits behind them unproved until the RTL held the flag inverted.
 #. ``make build/flow/results/asap7/mau/metal/metal_patch.v`` maps the patch onto the spare gates' functions. Its log beside it must show only spare functions, and DFFHQNx1 for the flip-flops.
 #. Name the registers whose next state changes in ``METAL_CHANGED`` (``flow/metal.mk``). ``make metal-synth`` synthesizes the new RTL and builds the reference netlist for ``equiv`` from the base's netlist and those registers' cones (``eco/metal/hybrid_netlist.py``).
 #. ``make metal`` runs the ECO: ``metal_1_patch.log`` lists each patch cell with its spare and its distance from its target, and must end with no cell left without a load; ``metal_2_route.log`` must end with no routing violation (nets of a violation lose their wires and are routed again in up to two more sessions, ``metal_2_route_2.log`` and ``_3``; ``metal_2_released.txt`` lists the held nets given up so; a held clock net is given up only when no other held net blocks, and any clock net in that list needs the stepping's clock skew checked again), then setup and hold on the extracted wires; ``metal_2_wires.log`` must say ``WIRES PASS``; ``metal_2_masks.log`` lists the layers whose wiring changed, which go into ``layers`` under ``[frozen]`` in the stepping's sign-off configuration.

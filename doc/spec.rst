@@ -44,7 +44,7 @@ Cycle n is the logic between rising edge n and edge n + 1 of ``clk``, counted fr
      - ALU: add, subtract, logic, min, max, result select
      - ``phv_out_valid``, ``phv_out_data``
 
-In metal stepping 1, cycle 4 registers SMIN and SMAX (opcodes 10 and 11) as MIN and MAX with a signed flag for the slot. Cycle 5 inverts the sign bits of both operands of a signed slot and registers the flag again, so that the unsigned compare of cycle 6 orders them as two's-complement numbers, and cycle 6 inverts the sign bit of the result back. This costs one gate in each of the cycle 5 and cycle 6 paths of the sign bits, and two flip-flops for each slot, which the spare cells provide.
+In metal stepping 1, cycle 4 registers SMIN and SMAX (opcodes 10 and 11) as MIN and MAX with a signed flag for the slot. Cycle 5 inverts the sign bits of both operands of a signed slot and registers the flag again, inverted, so that the unsigned compare of cycle 6 orders them as two's-complement numbers, and cycle 6 inverts the sign bit of the result back. The RTL holds the cycle 6 flag inverted because the stepping's spare flip-flop holds it so (its QN output is then the flag, into an XOR beside the result), and sign-off's equivalence checks match each register of the layout with one of the RTL that holds the same value. This costs one gate in each of the cycle 5 and cycle 6 paths of the sign bits, and two flip-flops for each slot, which the spare cells provide.
 
 The PHV is delayed in registers from cycle 0 to cycle 4. Each stage's data registers sit behind one clock gate enabled by that stage's valid bit, so they hold their value in bubbles and ``phv_out_data`` keeps its last vector.
 

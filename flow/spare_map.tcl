@@ -1,4 +1,5 @@
-# Spare map: the spare cells over the placed layout, those that a metal fix uses apart
+# Spare map: the spare cells within the outline and its macros, those that a metal fix
+# uses (green) apart from the free ones (yellow)
 # Usage: ODB=db.odb IMAGE=map.png openroad -gui flow/spare_map.tcl
 
 read_db $::env(ODB)
@@ -29,9 +30,16 @@ if {[llength $free] + [llength $used] == 0} {
   exit 1
 }
 
+# Only the macros' outlines and the spares are drawn: with the standard cells and wires
+# shown, the spares (a few cell widths each) are lost among them. Highlight group 0 is
+# drawn green (used spares), group 1 yellow (free spares).
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 foreach name $free {
   select -type Inst -name $name -highlight 1

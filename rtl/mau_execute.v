@@ -69,15 +69,18 @@ generate
 `ifdef MAU_SIGNED_MINMAX
             // A signed slot (SMIN or SMAX, registered as MIN or MAX) inverts both
             // operands' sign bits, so that the ALU's unsigned compare orders them as
-            // signed numbers, and inverts the result's sign bit back.
-            reg signed_s6;
+            // signed numbers, and inverts the result's sign bit back. The cycle 6 flag
+            // is held inverted, as the stepping's spare flip-flop holds it (its QN then
+            // gives the flag itself, into an XOR beside the result), so that the layout
+            // holds the same value as the RTL in every register.
+            reg signed_n_s6;
             wire [31:0] alu_result;
 
             always @(posedge clock_s6) begin
                 opcode_s6 <= opcode;
                 operand_a_s6 <= {operand_a[31] ^ signed_s5[slot], operand_a[30:0]};
                 operand_b_s6 <= {operand_b[31] ^ signed_s5[slot], operand_b[30:0]};
-                signed_s6 <= signed_s5[slot];
+                signed_n_s6 <= ~signed_s5[slot];
             end
 
             mau_alu u_alu (
@@ -87,7 +90,7 @@ generate
                 .result(alu_result)
             );
 
-            assign result[32*slot +: 32] = {alu_result[31] ^ signed_s6, alu_result[30:0]};
+            assign result[32*slot +: 32] = {alu_result[31] ^ ~signed_n_s6, alu_result[30:0]};
 `else
             always @(posedge clock_s6) begin
                 opcode_s6 <= opcode;
