@@ -162,7 +162,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
 Hand-off review
 ===============
 
-Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R40, for weaknesses that its work found.
+Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R41, for weaknesses that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,12 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Metal stepping 1 stores each slot's cycle 6 signed flag inverted in its spare flip-flop, so that the result's sign bit passes an XOR of the result cluster, while the RTL stored the flag itself. Sign-off's ``equiv`` and ``rtl`` match no register that holds the opposite value of its partner, so the 12 spare flip-flops stayed unmatched and the 12 result sign bits behind them (``u_execute.vector_out[31]``, ``[63]`` and so on) unproved: both checks failed on the first build of release 1.3.
      - high
      - The stepping's RTL holds the flag inverted (``signed_n_s6`` in ``rtl/mau_execute.v``, behind ``MAU_SIGNED_MINMAX``), so that the layout and the RTL hold the same value in every register. The base's RTL is unchanged, and its synthesized netlist stays release 1.2's.
-     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). Open until both pass on the release build.
+     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). On the same layout with the RTL holding the flag inverted, ``equiv`` passed 6 of 6 items and ``rtl`` 7 of 7; the stepping's design, bench, mutants and coverage checks passed on that RTL. Open until both pass in the release build's sign-off.
+   * - R41
+     - Metal stepping 1 adds flip-flop to flip-flop paths with no gate between them: each slot's cycle 5 spare flip-flop drives its cycle 6 one directly. On the first build of release 1.3 the worst, ``spare_decode10_dffhqnx1_0`` to ``spare_operand8_dffhqnx1_0``, had +9.0 ps of hold at FF, under the 10 ps that the base keeps for flat chip timing (R24).
+     - low
+     - None in this stepping. Both flip-flops hang on one branch of ``clk`` down to the leaf clock gates of cycles 5 and 6, so flat timing removes the same common path and should cost this path nothing; ``make flat`` on the stepping measures it. A later stepping can put the operand cluster's spare ``BUFx4`` between them.
+     - Sign-off's hold limit is met (``slack`` passes). Open, listed as a weakness until ``make flat`` has run on the release build.
 
 Status
 ======

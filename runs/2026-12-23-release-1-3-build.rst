@@ -82,4 +82,41 @@ Sign-off runs on this build
 
 ``scripts/targets/cells.tcl`` on the delivered base, by hand: 81,875 placed cells (at most 82,318), 471 spare cells (377 gates and flip-flops, 94 ties), ``dead_cells`` 0 with the tree builder's 418 dummy loads apart, SLVT 0.78%, starting utilization 47.95%.
 
-Not run yet on this build: the plain sign-off of each level inside ``make signoff``, the sign-off of the clock raise and of metal stepping 1, the own targets, flat timing, hand-off and the spare map picture. The resumed ``make signoff`` was still running when this record was written.
+The session ended at 02:31, during the extraction that follows the third route session of metal stepping 1, and every run stopped with it: the resumed ``make signoff`` and ``signoff run signoff/mau.toml --release`` (which had ended ``SIGNOFF PASS mau: 29 passed`` before the stop).
+
+Metal stepping 1 on this build
+==============================
+
+In the next session the build folder was still there. The third route session had ended with 0 violations in 153 s and written ``metal_2_route.odb`` before its extraction, so the steps after the route were run by hand in the same folder at commit 4661e7e: the wire check and the mask count as ``flow/metal.mk`` runs them; the flow's constraints file of the route, which the stop had left unwritten, copied from the second session's (all three sessions' files were the same size, from the same start); then ``make`` for the final report and GDS, and ``make metal-signoff``. This is a probe of the stepping, not a release build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - patch onto the spare cells (``metal_1_patch.log``)
+     - 103 spare cells used, 9 functions; 263 nets to route, 160 of them stripped of their wires; 0 cells left without a load; 42 s
+   * - route (``metal_2_route*.log``, 14 threads)
+     - session 1: 263 nets without a wire, 82,665 held; 2 violations, 1,598 s; ``net38993`` given up, the clock net ``clknet_leaf_1_u_execute.clock_out`` kept. Session 2: 6 nets to route, 1 violation, 744 s; it named only the clock net as held, which was given up. Session 3: 5 nets, 0 violations, 153 s
+   * - wire check (``metal_2_wires.log``)
+     - ``WIRES PASS``: 82,825 nets compared, 263 touched, 2 untouched nets released for new pins (``net38993``, ``clknet_leaf_1_u_execute.clock_out``), no other untouched net with other wires
+   * - mask layers (``metal_2_masks.log``)
+     - 13 changed: M1 to M7 and V1 to V6 (on M7 110 shapes added and 6 removed, of 3,701); 7 kept: V0, V7, M8, V8, M9, V9, Pad
+   * - final report, GDS
+     - 03:10 to 03:20 (report 9 min)
+   * - ``make metal-signoff`` (``-j 6``)
+     - ``SIGNOFF FAIL mau_metal: 27 passed; failed: equiv, rtl, record``, in 40 min. ``frozen`` passed 13 of 13 items, with the released clock net. Setup +3.3 ps at SS at 888.9 ps, hold +9.0 ps at FF, 725,530 um of wire, 99.9 mW; drc, lvs, routing, clocks, electrical, ir and gatesim (20 of 20) passed. ``record`` failed because ``runs/signoff.csv`` has no row for ``mau_metal`` yet
+
+The worst hold path at FF is new with the patch: from the cycle 5 spare flip-flop ``spare_decode10_dffhqnx1_0`` straight into the cycle 6 one ``spare_operand8_dffhqnx1_0``, +9.0 ps. Both hang on the same branch of ``clk`` up to the leaf clock gates of cycles 5 and 6. Sign-off's limit is met; the base's own margin of 10 ps (design review R24) is not held on this path, and a metal-only stepping can add delay there only through spare cells.
+
+``equiv`` left the 12 spare flip-flops of cycle 6 and the 12 result sign bits behind them unmatched (``u_execute.vector_out[31]``, ``[63]`` and so on), and ``rtl`` the same 12 registers, with 32 SRAM address inputs of the match banks undecided behind them. The patch stores the cycle 6 flag inverted and the RTL stored the flag itself; the checks match no register that holds the opposite value of its partner (design review R40). Two fixes were tried on this layout, each with ``signoff run signoff/mau_metal.toml --only equiv``:
+
+- a reference netlist that stores those 12 registers inverted, with an inverter at each one's data input and output: ``PASS equiv 6 of 6 items`` (78 s). This leaves ``rtl`` failing, since its reference is the RTL itself, so it was not kept;
+- the stepping's RTL holding the flag inverted (commit 75cd08b), with the reference synthesized from it as before: ``PASS equiv 6 of 6 items`` (72 s) and ``PASS rtl 7 of 7 items`` (547 s), in one run of ``--only equiv,rtl``. The layout is unchanged by this, since the RTL now states what the patch already did. ``signoff run signoff/mau_metal.toml --only design,bench,mutants,coverage`` on that RTL passed all four, with the one known survivor (design review R29).
+
+The spare map (``runs/images/metal1_spare_map.png``, ``make spare-map`` on this build's metal stepping) shows 274 free and 103 used spare cells: used ones green, free ones yellow, macros outlined, standard cells and wires left out.
+
+Release build
+=============
+
+A new clean ``make signoff`` began at 03:01 at commit 7e72579 and was stopped at 04:05 in the base's clock tree, because the RTL change of commit 75cd08b reruns synthesis and so every stage. The release build then began at 04:05 at commit 75cd08b, in a new clone with an empty build folder.
