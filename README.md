@@ -42,11 +42,11 @@ The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config
 Closed: release 1.2, from one clean `make signoff` of its commit; the specification and interface, the design review table (R1 to R30, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees with no emptied tree buffer left behind (reviews R20 and R26), the base's ECO stage timed on sign-off's budgets and extraction with 20 ps of hold aim, so that the base keeps its hold margin for flat chip timing (R24, R25), an incremental route for ECO rounds that keeps every untouched wire (R19), the clock raise to 1.125 GHz from the delivered base within its ECO budget, the ring pins in bit order, the flat timing of two abutted stages, a proof that the surviving mutant changes no port in functional use (R29), hand-off views of both revisions with a standalone SDC for each mode and corner and their read-back (R27), and the integration notes.
 
 Open:
-- Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its first `make signoff` from an empty build folder (record "Release 1.3, first build" in `runs/`) ran at 59847ba and stopped in the clock raise's round 2, whose route had no net to route; commit 4661e7e leaves such a route out, and the build was resumed at that commit in the same folder, so it is not the clean build that the release needs. On that build so far:
-  - The delivered base with spare cells signs off: `signoff run signoff/mau.toml --record` ended `SIGNOFF PASS` with 28 checks, setup +47.1 ps at SS and hold +19.9 ps at FF. Its ECO stage first left -2.2 ps of hold on one SRAM write enable, as in the build of record "Metal stepping 1, first build"; the stage's new hold pass (design review R39) repaired it on the route's extraction. 81,875 placed cells (at most 82,318), 471 spare cells apart, `dead_cells` 0 (own `cells.tcl`, run by hand). The synthesized netlist is release 1.2's (`SAME`).
-  - The clock raise found nothing to do at 888.9 ps (setup +11.2 ps, hold +19.9 ps on the flow's extraction), so it is the delivered base unchanged; its `frozen` check passes alone. Its whole sign-off has not run on this build.
-  - Metal stepping 1 maps onto 103 spare cells as before. Its route needed a third session: keeping the clock leaf net held in the second left one violation, which named only that net, so it was given up after all; the third session, the wire check, sign-off (with `frozen.layers` now set to the mask layers that may not change), flat timing, hand-off views and the spare map picture had not run when this was written. In the build of record "Metal stepping 1, first build" it routed with flow timing of +3.3 ps setup and +9.0 ps hold, 13 mask layers changed, and one clock leaf net given up for a new pin; the route now gives up a held clock net only when no other held net blocks.
-  - Not run yet: the sign-off of the clock raise and of metal stepping 1, the own targets, `make flat`, hand-off, and the `--record` and `--release` runs of the clock raise and metal stepping 1.
+- Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its release build, one `make signoff` of commit 75cd08b in a new clone with an empty build folder, began at 04:05 on 2026-12-23; it takes longer than a working session on this machine, and its figures will come from it. The first build (record "Release 1.3, first build" in `runs/`) ran at 59847ba, stopped in the clock raise's round 2, and was resumed at 4661e7e in the same folder, so it is not the release build. On it:
+  - The delivered base with spare cells signs off: `signoff run signoff/mau.toml --record` ended `SIGNOFF PASS` with 28 checks, setup +47.1 ps at SS and hold +19.9 ps at FF, after the ECO stage's new hold pass (design review R39); `--release` ended `SIGNOFF PASS` with 29. 81,875 placed cells (at most 82,318), 471 spare cells apart, `dead_cells` 0 (own `cells.tcl`, run by hand). The synthesized netlist is release 1.2's (`SAME`).
+  - The clock raise found nothing to do at 888.9 ps (setup +11.2 ps, hold +19.9 ps on the flow's extraction), so it is the delivered base unchanged; its `frozen` check passes alone. Its whole sign-off has not run on that build.
+  - Metal stepping 1 used 103 spare cells, routed its 263 nets in three sessions (two held nets given up for new pins, one of them a clock leaf net) and changed 13 mask layers (M1 to M7, V1 to V6). Its sign-off passed 27 checks, `frozen` with `base_layers` among them, setup +3.3 ps at SS and hold +9.0 ps at FF (design review R41), and failed `equiv` and `rtl`: the patch stores the cycle 6 signed flag inverted, which the RTL did not (R40). With the RTL holding it inverted (75cd08b), `equiv` and `rtl` both pass on that same layout. The spare map picture is `runs/images/metal1_spare_map.png`, from that build.
+  - Not run on that build: the sign-off of the clock raise, flat timing, the own targets of the clock raise and the stepping, and the `--record` and `--release` runs of both.
 - One mutant survives in every draw: the SALU counter regfile's read enable stuck high. `make mutant-proof` proves by k-induction that it changes no port while `scan_en` is low, and shows that it can reach the ports when `scan_en` rises with a counter read in flight. The bench may not drive scan in functional tests, so no test kills it, and it stays listed as a survivor.
 - The flat timing (`make flat`) is the project's own model of two abutted stages, with a fixed clock skew and M6 chip wiring for the ring and scan hops. It does not replace the chip's flat timing with its own tree and extraction. On M4 the scan hops of release 1.1's clock raise missed setup at SS, so the integration notes ask for M6 or above.
 
