@@ -21,9 +21,10 @@ foreach net [$block getNets] {
 set drc_report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 # A metal ECO may keep its new wires under a layer (ECO_ROUTE_TOP_LAYER), so that the
-# masks above it stay as they are
+# masks above it stay as they are. The router takes its layers from set_routing_layers
+# (its own -top_routing_layer stops with DRT-0510).
 if {[env_var_exists_and_non_empty ECO_ROUTE_TOP_LAYER]} {
-  lappend route_args -top_routing_layer $::env(ECO_ROUTE_TOP_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_ROUTE_TOP_LAYER)
 }
 # A round that changed no net leaves the router nothing, and the router stops on a
 # database without guides (DRT-0626), so the route is left out and the database goes on
