@@ -162,7 +162,7 @@ The first routed run missed setup, slew, clock slew, port skew and IR drop at si
 Hand-off review
 ===============
 
-Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R41, for weaknesses that its work found.
+Release 1.1 was then read as the chip team that places the block 192 times would read its hand-off. That gave seven more items (R24 to R30). None changes the RTL, the outline, a limit or a constraint budget. Release 1.3 (spare cells and metal stepping 1) added R31 and R32, for what release 1.2 lacked, and R33 to R42, for weaknesses that its work found.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,11 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - low
      - None in this stepping. Both flip-flops hang on one branch of ``clk`` down to the leaf clock gates of cycles 5 and 6, so flat timing removes the same common path and should cost this path nothing; ``make flat`` on the stepping measures it. A later stepping can put the operand cluster's spare ``BUFx4`` between them.
      - Sign-off's hold limit is met (``slack`` passes). Open, listed as a weakness until ``make flat`` has run on the release build.
+   * - R42
+     - Metal stepping 1 changes 13 of the 20 mask layers (M1 to M7 and V1 to V6), because its route may use every signal layer. A stepping whose wires stayed under M5 would leave four more masks (V5, M6, V6, M7) as they are.
+     - medium
+     - ``METAL_TOP_LAYER`` (``flow/metal.mk``) caps the patch's global and detailed route. On the first build of release 1.3 the cap at M5 first stopped the router at once (``DRT-0510``: its ``-top_routing_layer`` option is gone), which ``flow/eco_route_run.tcl`` now sets through ``set_routing_layers``; the second try stopped on ``DRT-0155``: the incremental global route had left a stripped net (``_000001_``) a guide on M6. The path that remains is to route the patch's nets in a session of their own with every held net as fixed wiring, and splice their wires back, as the flow's notes on metal-only changes describe.
+     - The release build routes without a cap (13 masks). Open.
 
 Status
 ======

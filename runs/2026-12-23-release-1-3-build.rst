@@ -114,6 +114,8 @@ The worst hold path at FF is new with the patch: from the cycle 5 spare flip-flo
 - a reference netlist that stores those 12 registers inverted, with an inverter at each one's data input and output: ``PASS equiv 6 of 6 items`` (78 s). This leaves ``rtl`` failing, since its reference is the RTL itself, so it was not kept;
 - the stepping's RTL holding the flag inverted (commit 75cd08b), with the reference synthesized from it as before: ``PASS equiv 6 of 6 items`` (72 s) and ``PASS rtl 7 of 7 items`` (547 s), in one run of ``--only equiv,rtl``. The layout is unchanged by this, since the RTL now states what the patch already did. ``signoff run signoff/mau_metal.toml --only design,bench,mutants,coverage`` on that RTL passed all four, with the one known survivor (design review R29).
 
+Fewer masks were tried on the same start, in a flow variant of its own (``METAL_VARIANT=metal_m5 METAL_TOP_LAYER=M5``, 6 route threads): the patch mapped as before (103 spares, 61 s), and the route stopped at once on ``DRT-0510``, since the router no longer takes ``-top_routing_layer``. With the cap set through ``set_routing_layers`` (commit 11c7291) it stopped after pin access on ``DRT-0155``: a guide of the stripped net ``_000001_`` on M6, from the patch's incremental global route. The cap was left there (design review R42).
+
 The spare map (``runs/images/metal1_spare_map.png``, ``make spare-map`` on this build's metal stepping) shows 274 free and 103 used spare cells: used ones green, free ones yellow, macros outlined, standard cells and wires left out.
 
 Release build
