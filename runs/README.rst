@@ -417,3 +417,13 @@ Each run that decided something has a record beside this table. Slacks are at th
      - no net routed; wire check passes; frozen passes
      - 9,578.6
      - `Release 1.3, first build <2026-12-23-release-1-3-build.rst>`_
+   * - release 1.3, first build: metal stepping 1
+     - 4661e7e (resumed build); equiv and rtl again with the RTL of 75cd08b
+     - patch, route in three sessions, wire check, mask count, sign-off; equiv and rtl on the same layout with the new RTL
+     - +3.3 at 888.9 ps (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 router violations; 2 held nets released; 13 mask layers changed; drc, lvs, routing and frozen pass; equiv and rtl failed, then passed with the new RTL
+     - 9,578.6
+     - `Release 1.3, first build <2026-12-23-release-1-3-build.rst>`_
