@@ -257,7 +257,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Metal stepping 1 stores each slot's cycle 6 signed flag inverted in its spare flip-flop, so that the result's sign bit passes an XOR of the result cluster, while the RTL stored the flag itself. Sign-off's ``equiv`` and ``rtl`` match no register that holds the opposite value of its partner, so the 12 spare flip-flops stayed unmatched and the 12 result sign bits behind them (``u_execute.vector_out[31]``, ``[63]`` and so on) unproved: both checks failed on the first build of release 1.3.
      - high
      - The stepping's RTL holds the flag inverted (``signed_n_s6`` in ``rtl/mau_execute.v``, behind ``MAU_SIGNED_MINMAX``), so that the layout and the RTL hold the same value in every register. The base's RTL is unchanged, and its synthesized netlist stays release 1.2's.
-     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). On the same layout with the RTL holding the flag inverted, ``equiv`` passed 6 of 6 items and ``rtl`` 7 of 7; the stepping's design, bench, mutants and coverage checks passed on that RTL. Open until both pass in the release build's sign-off.
+     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). On the same layout with the RTL holding the flag inverted, ``equiv`` passed 6 of 6 items and ``rtl`` 7 of 7; the stepping's design, bench, mutants and coverage checks passed on that RTL, and the stepping's whole ``--record`` sign-off on that layout ended ``SIGNOFF PASS`` with 29 checks. Open until both pass in the release build's sign-off.
    * - R41
      - Metal stepping 1 adds flip-flop to flip-flop paths with no gate between them: each slot's cycle 5 spare flip-flop drives its cycle 6 one directly. On the first build of release 1.3 the worst, ``spare_decode10_dffhqnx1_0`` to ``spare_operand8_dffhqnx1_0``, had +9.0 ps of hold at FF, under the 10 ps that the base keeps for flat chip timing (R24).
      - low

@@ -116,6 +116,8 @@ The worst hold path at FF is new with the patch: from the cycle 5 spare flip-flo
 
 Fewer masks were tried on the same start, in a flow variant of its own (``METAL_VARIANT=metal_m5 METAL_TOP_LAYER=M5``, 6 route threads): the patch mapped as before (103 spares, 61 s), and the route stopped at once on ``DRT-0510``, since the router no longer takes ``-top_routing_layer``. With the cap set through ``set_routing_layers`` (commit 11c7291) it stopped after pin access on ``DRT-0155``: a guide of the stripped net ``_000001_`` on M6, from the patch's incremental global route. The cap was left there (design review R42).
 
+``signoff run signoff/mau_metal.toml --record -j 3`` then ran on the same layout with the new RTL and its reference, from 07:05 to 08:20 (a first start at 05:31 was stopped after 25 minutes, because with the release build's detailed route beside it the machine had 4 GB of its 47 free): ``SIGNOFF PASS mau_metal: 29 passed``, ``frozen`` (13 items, ``base_layers`` kept), ``equiv`` and ``rtl`` among them; setup +3.3 ps at SS, hold +9.0 ps at FF, 725,530 um of wire, 99.9 mW. Its 17 figures are the ``mau_metal`` rows of ``runs/signoff.csv``, so that the release build's plain sign-off of the stepping has a row to compare with; the release build's own ``--record`` run renews them.
+
 The spare map (``runs/images/metal1_spare_map.png``, ``make spare-map`` on this build's metal stepping) shows 274 free and 103 used spare cells: used ones green, free ones yellow, macros outlined, standard cells and wires left out.
 
 Release build

@@ -33,3 +33,20 @@ mau_eco,setup_slack_ns,0.01645
 mau_eco,synth_cells,66484
 mau_eco,timed_endpoints,29688
 mau_eco,wire_length_um,721392
+mau_metal,bench_latency_cycles,7
+mau_metal,bench_vector_rate_pct,100
+mau_metal,bench_window_end_ns,10117
+mau_metal,bench_window_start_ns,8215
+mau_metal,cell_area_um2,9578.62
+mau_metal,core_area_um2,38752.5
+mau_metal,die_area_um2,39614.8
+mau_metal,excepted_endpoints,372
+mau_metal,exceptions,9
+mau_metal,hold_slack_ns,0.008961
+mau_metal,max_delays_ns,15.8889
+mau_metal,period_ns,0.8889
+mau_metal,power_mw,99.868
+mau_metal,setup_slack_ns,0.003302
+mau_metal,synth_cells,73551
+mau_metal,timed_endpoints,29736
+mau_metal,wire_length_um,725530

@@ -45,7 +45,7 @@ Open:
 - Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its release build, one `make signoff` of commit 75cd08b in a new clone with an empty build folder, began at 04:05 on 2026-12-23; it takes longer than a working session on this machine, and its figures will come from it. The first build (record "Release 1.3, first build" in `runs/`) ran at 59847ba, stopped in the clock raise's round 2, and was resumed at 4661e7e in the same folder, so it is not the release build. On it:
   - The delivered base with spare cells signs off: `signoff run signoff/mau.toml --record` ended `SIGNOFF PASS` with 28 checks, setup +47.1 ps at SS and hold +19.9 ps at FF, after the ECO stage's new hold pass (design review R39); `--release` ended `SIGNOFF PASS` with 29. 81,875 placed cells (at most 82,318), 471 spare cells apart, `dead_cells` 0 (own `cells.tcl`, run by hand). The synthesized netlist is release 1.2's (`SAME`).
   - The clock raise found nothing to do at 888.9 ps (setup +11.2 ps, hold +19.9 ps on the flow's extraction), so it is the delivered base unchanged; its `frozen` check passes alone. Its whole sign-off has not run on that build.
-  - Metal stepping 1 used 103 spare cells, routed its 263 nets in three sessions (two held nets given up for new pins, one of them a clock leaf net) and changed 13 mask layers (M1 to M7, V1 to V6). Its sign-off passed 27 checks, `frozen` with `base_layers` among them, setup +3.3 ps at SS and hold +9.0 ps at FF (design review R41), and failed `equiv` and `rtl`: the patch stores the cycle 6 signed flag inverted, which the RTL did not (R40). With the RTL holding it inverted (75cd08b), `equiv` and `rtl` both pass on that same layout. The spare map picture is `runs/images/metal1_spare_map.png`, from that build.
+  - Metal stepping 1 used 103 spare cells, routed its 263 nets in three sessions (two held nets given up for new pins, one of them a clock leaf net) and changed 13 mask layers (M1 to M7, V1 to V6). Its sign-off passed 27 checks, `frozen` with `base_layers` among them, setup +3.3 ps at SS and hold +9.0 ps at FF (design review R41), and failed `equiv` and `rtl`: the patch stores the cycle 6 signed flag inverted, which the RTL did not (R40). With the RTL holding it inverted (75cd08b), `equiv` and `rtl` both pass on that same layout, and `signoff run signoff/mau_metal.toml --record` there ended `SIGNOFF PASS` with 29 checks (its figures are the `mau_metal` rows of `runs/signoff.csv`). The spare map picture is `runs/images/metal1_spare_map.png`, from that build.
   - Not run on that build: the sign-off of the clock raise, flat timing, the own targets of the clock raise and the stepping, and the `--record` and `--release` runs of both.
 - One mutant survives in every draw: the SALU counter regfile's read enable stuck high. `make mutant-proof` proves by k-induction that it changes no port while `scan_en` is low, and shows that it can reach the ports when `scan_en` rises with a counter read in flight. The bench may not drive scan in functional tests, so no test kills it, and it stays listed as a survivor.
 - The flat timing (`make flat`) is the project's own model of two abutted stages, with a fixed clock skew and M6 chip wiring for the ring and scan hops. It does not replace the chip's flat timing with its own tree and extraction. On M4 the scan hops of release 1.1's clock raise missed setup at SS, so the integration notes ask for M6 or above.
