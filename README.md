@@ -42,7 +42,7 @@ The RTL is frozen at commit da9a2b5, with the outline (written into `flow/config
 Closed: release 1.2, from one clean `make signoff` of its commit; the specification and interface, the design review table (R1 to R30, each with its test or run), the RTL at 12 slots and its bench, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees with no emptied tree buffer left behind (reviews R20 and R26), the base's ECO stage timed on sign-off's budgets and extraction with 20 ps of hold aim, so that the base keeps its hold margin for flat chip timing (R24, R25), an incremental route for ECO rounds that keeps every untouched wire (R19), the clock raise to 1.125 GHz from the delivered base within its ECO budget, the ring pins in bit order, the flat timing of two abutted stages, a proof that the surviving mutant changes no port in functional use (R29), hand-off views of both revisions with a standalone SDC for each mode and corner and their read-back (R27), and the integration notes.
 
 Open:
-- Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its release build, one `make signoff` of commit 75cd08b in a new clone with an empty build folder, began at 04:05 on 2026-12-23; it takes longer than a working session on this machine, and its figures will come from it. The first build (record "Release 1.3, first build" in `runs/`) ran at 59847ba, stopped in the clock raise's round 2, and was resumed at 4661e7e in the same folder, so it is not the release build. On it:
+- Release 1.3 (spare cells in the base, metal stepping 1 with signed MIN and MAX, shift-mode Liberty) is not released yet. Its release build, one `make signoff` of commit 75cd08b in a new clone with an empty build folder, began at 04:05 on 2026-12-23; it takes longer than a working session on this machine, and its figures will come from it. By 08:24 it had delivered the base with its ECO stage, byte for byte in DEF and netlist the first build's below. The first build (record "Release 1.3, first build" in `runs/`) ran at 59847ba, stopped in the clock raise's round 2, and was resumed at 4661e7e in the same folder, so it is not the release build. On it:
   - The delivered base with spare cells signs off: `signoff run signoff/mau.toml --record` ended `SIGNOFF PASS` with 28 checks, setup +47.1 ps at SS and hold +19.9 ps at FF, after the ECO stage's new hold pass (design review R39); `--release` ended `SIGNOFF PASS` with 29. 81,875 placed cells (at most 82,318), 471 spare cells apart, `dead_cells` 0 (own `cells.tcl`, run by hand). The synthesized netlist is release 1.2's (`SAME`).
   - The clock raise found nothing to do at 888.9 ps (setup +11.2 ps, hold +19.9 ps on the flow's extraction), so it is the delivered base unchanged; its `frozen` check passes alone. Its whole sign-off has not run on that build.
   - Metal stepping 1 used 103 spare cells, routed its 263 nets in three sessions (two held nets given up for new pins, one of them a clock leaf net) and changed 13 mask layers (M1 to M7, V1 to V6). Its sign-off passed 27 checks, `frozen` with `base_layers` among them, setup +3.3 ps at SS and hold +9.0 ps at FF (design review R41), and failed `equiv` and `rtl`: the patch stores the cycle 6 signed flag inverted, which the RTL did not (R40). With the RTL holding it inverted (75cd08b), `equiv` and `rtl` both pass on that same layout, and `signoff run signoff/mau_metal.toml --record` there ended `SIGNOFF PASS` with 29 checks (its figures are the `mau_metal` rows of `runs/signoff.csv`). The spare map picture is `runs/images/metal1_spare_map.png`, from that build.
