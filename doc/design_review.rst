@@ -241,8 +241,8 @@ Release 1.1 was then read as the chip team that places the block 192 times would
    * - R37
      - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
      - low
-     - None yet. The arc counts are written into ``readback.txt`` for each view, and *Jacana-MAU Integration Notes* gives the expected counts.
-     - Open, listed as a weakness.
+     - The read-back (``scripts/handoff_readback.tcl``) now fails a view in which any data input lacks a setup or a hold check, or any output a clock-to-output arc, apart from the checks that the constraints leave out with a written reason (the resets' hold, ``scan_en``'s setup in ``func``, both test pins in shift). It also fails where the two corners of one mode differ in arcs, or where a shift view lacks a ``func`` arc on any pin but the two test pins.
+     - On the views of metal stepping 1 from the first build of release 1.3 the check passes. ``make handoff-check-bad`` gains a slow shift view whose 512 vector inputs lost their 1,024 checks, which fails the arc check and both comparisons that take in that view. The release build's views are still to be read back. Open until then.
    * - R38
      - For the metal stepping's instruction set, the bench reads each run's ``*.metal.*`` case file where one exists and the base's file where none does. A run whose metal file is missing by mistake would check the base's expectations without saying so.
      - low

@@ -143,11 +143,14 @@ $(addprefix handoff-check-,$(HANDOFF_REVISIONS)): handoff-check-%:
 	  { $(call handoff_timing,$(HANDOFF)/$*,$*,$(mode),$(corner),handoff_timing); } || status=1;)) \
 	exit $$status
 
-# The read-back must fail on an abstract cut off halfway, on one whose clock pin is
+# The read-back must fail on an abstract cut off halfway (which also leaves each
+# Liberty view's arcs unchecked, for want of its supply pins), on one whose clock pin is
 # USE SIGNAL, on a GDS without its top cell, and on a slow shift Liberty view whose
 # cell is renamed, each beside the base revision's other views, with that failure
-# alone. The timing comparison must fail on a written SDC whose output budget of
-# scan_out[15] in the func mode at SS is 10 ps larger, on that port alone.
+# alone. A slow shift view whose vector inputs lost their checks must fail the arc
+# check and both comparisons that take in that view. The timing comparison must fail
+# on a written SDC whose output budget of scan_out[15] in the func mode at SS is 10 ps
+# larger, on that port alone.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 handoff-check-bad:
@@ -157,7 +160,8 @@ handoff-check-bad:
 	! $(call handoff_readback,$(HANDOFF_BAD)/truncated_lef,base,handoff_readback_truncated_lef) \
 	  > $(HANDOFF_BAD)/truncated_lef.log 2>&1
 	grep '^FAIL: mau.lef was not read' $(HANDOFF_BAD)/truncated_lef.log
-	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/truncated_lef.log) -eq 1
+	test $$(grep -c '^FAIL: mau[_a-zA-Z]*.lib: arcs not checked, because mau.lef gave no supply pins' $(HANDOFF_BAD)/truncated_lef.log) -eq 4
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/truncated_lef.log) -eq 5
 	! $(call handoff_readback,$(HANDOFF_BAD)/clock_as_signal,base,handoff_readback_clock_as_signal) \
 	  > $(HANDOFF_BAD)/clock_as_signal.log 2>&1
 	grep '^FAIL: mau.lef gives the clock pin clk USE SIGNAL' $(HANDOFF_BAD)/clock_as_signal.log
@@ -170,6 +174,12 @@ handoff-check-bad:
 	  > $(HANDOFF_BAD)/renamed_shift_cell.log 2>&1
 	grep '^FAIL: mau_shift_SS.lib holds no cell mau' $(HANDOFF_BAD)/renamed_shift_cell.log
 	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/renamed_shift_cell.log) -eq 1
+	! $(call handoff_readback,$(HANDOFF_BAD)/lost_arcs,base,handoff_readback_lost_arcs) \
+	  > $(HANDOFF_BAD)/lost_arcs.log 2>&1
+	grep '^FAIL: mau_shift_SS.lib lacks 1024 arcs that the constraints keep (phv_in_data\[511\] setup' $(HANDOFF_BAD)/lost_arcs.log
+	grep '^FAIL: mau_shift_SS.lib and mau_shift_FF.lib differ in arcs: 0 only in mau_shift_SS.lib' $(HANDOFF_BAD)/lost_arcs.log
+	grep '^FAIL: mau_SS.lib and mau_shift_SS.lib differ in arcs: 1024 only in mau_SS.lib' $(HANDOFF_BAD)/lost_arcs.log
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lost_arcs.log) -eq 3
 	! { $(call handoff_timing,$(HANDOFF_BAD)/changed_budget,base,func,SS,handoff_timing_changed_budget); } \
 	  > $(HANDOFF_BAD)/changed_budget.log 2>&1
 	grep '^FAIL: func mode at SS, ports: 1 of [0-9]* setup and hold slacks differ, by up to 10.000 ps (scan_out\[15\] setup' \

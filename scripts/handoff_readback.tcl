@@ -59,6 +59,8 @@ switch $part {
 
     # Abstract
     set lef_pins {}
+    set supply_pins {}
+    set clock_pins {}
     set lef [file join $views mau.lef]
     if {[present $lef]} {
       if {[catch {read_lef -library $lef} message]} {
@@ -73,6 +75,9 @@ switch $part {
         foreach mterm [$master getMTerms] {
           lappend lef_pins [$mterm getName]
           dict incr kinds [string tolower [$mterm getSigType]]
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            lappend supply_pins [$mterm getName]
+          }
         }
         line [format "LEF mau.lef: macro mau, class %s, %.3f x %.3f um, %d pins (%s), %d obstruction shapes" \
           [$master getType] $width $height [llength $lef_pins] \
@@ -126,14 +131,22 @@ switch $part {
         }
       }
       $ports finish
+      set directions {}
+      foreach pin [get_lib_pins $view/mau/*] {
+        dict set directions [get_property $pin name] [get_property $pin direction]
+      }
 
       # Timing arcs by role
       set arc_sets [$cell timing_arc_sets]
       set arcs 0
       set roles {}
+      set pin_roles {}
       foreach arc_set $arc_sets {
         incr arcs [llength [$arc_set timing_arcs]]
         dict incr roles [$arc_set role]
+        dict lappend pin_roles [[$arc_set to] name] [$arc_set role]
+        set from [$arc_set from]
+        lappend arc_keys($view) [list [expr {$from eq "NULL" ? "" : [$from name]}] [[$arc_set to] name] [$arc_set role]]
       }
       line [format "Liberty %s.lib: %d cell, %d pins (%d buses), %d arc sets, %d arcs (%s)" \
         $view [llength $cells] [llength $pins] $buses [llength $arc_sets] $arcs \
@@ -171,6 +184,37 @@ switch $part {
           {*}[lmap {side edge} {min rise min fall max rise max fall} {dict get $insertion $view $name $side $edge}]]
       }
 
+      # Every data pin keeps its arcs
+      # A view written with the kit's clock gate files lost the arcs of every gated
+      # register and still read back, so each input must have a setup and a hold check
+      # and each output a clock-to-output arc. The constraints leave out on purpose the
+      # resets' hold (their release is synchronized), scan_en's setup in func (constant
+      # there) and both test pins' checks in shift (held at 1 by case analysis).
+      set omitted {{rst_n hold} {ring_rst_n hold} {scan_en setup}}
+      if {[string match mau_shift_* $view]} {
+        lappend omitted {scan_en hold} {scan_mode setup} {scan_mode hold}
+      }
+      if {![llength $supply_pins]} {
+        fail "$view.lib: arcs not checked, because mau.lef gave no supply pins"
+        continue
+      }
+      set lacking {}
+      foreach pin $pins {
+        if {$pin in $supply_pins || $pin in $clock_pins} {
+          continue
+        }
+        set kept [expr {[dict exists $pin_roles $pin] ? [dict get $pin_roles $pin] : {}}]
+        set wanted [expr {[dict get $directions $pin] eq "output" ? {{Reg Clk to Q}} : {setup hold}}]
+        foreach role $wanted {
+          if {$role ni $kept && [list $pin $role] ni $omitted} {
+            lappend lacking "$pin $role"
+          }
+        }
+      }
+      if {[llength $lacking]} {
+        fail "$view.lib lacks [llength $lacking] arcs that the constraints keep ([join [lrange $lacking 0 3] {, }])"
+      }
+
       # The Liberty view and the abstract name the same pins
       if {[llength $lef_pins] && [lsort $pins] ne [lsort $lef_pins]} {
         set only_lib [lmap pin $pins {if {$pin in $lef_pins} continue; set pin}]
@@ -203,6 +247,26 @@ switch $part {
         } elseif {[dict get $insertion $fast $name max rise] >= [dict get $insertion $slow $name max rise]} {
           fail "the insertion of $name is no shorter in $fast.lib than in $slow.lib"
         }
+      }
+    }
+
+    # Views of one mode have the same arcs at both corners, and a shift view has the
+    # func view's arcs but those on the two test pins
+    foreach {first second} {mau_SS mau_FF mau_shift_SS mau_shift_FF mau_SS mau_shift_SS mau_FF mau_shift_FF} {
+      if {![info exists arc_keys($first)] || ![info exists arc_keys($second)]} {
+        continue
+      }
+      set only_first [lmap key $arc_keys($first) {
+        if {$key in $arc_keys($second) || [string match mau_shift_* $second] && [lindex $key 1] in {scan_en scan_mode}} {
+          continue
+        }
+        set key
+      }]
+      set only_second [lmap key $arc_keys($second) {if {$key in $arc_keys($first)} continue; set key}]
+      if {[llength $only_first] || [llength $only_second]} {
+        fail "$first.lib and $second.lib differ in arcs: [llength $only_first] only in $first.lib\
+          ([join [lmap key [lrange $only_first 0 2] {join $key}] {, }]), [llength $only_second] only in $second.lib\
+          ([join [lmap key [lrange $only_second 0 2] {join $key}] {, }])"
       }
     }
   }

@@ -70,6 +70,36 @@ def main():
     with open(os.path.join(folder, name), "w") as liberty:
         liberty.write(text)
 
+    # Slow shift Liberty view whose vector inputs lost their checks, as the gated
+    # registers' checks were lost in a view written with the kit's clock gate files
+    folder = os.path.join(bad, "lost_arcs")
+    copy_folder(good, folder)
+    name = "mau_shift_SS.lib"
+    os.remove(os.path.join(folder, name))
+    with open(os.path.join(good, name)) as liberty:
+        lines = liberty.readlines()
+    kept = []
+    in_pin = False
+    skip_depth = 0
+    removed = 0
+    for line in lines:
+        if skip_depth:
+            skip_depth += line.count("{") - line.count("}")
+            continue
+        if re.match(r'^\s*pin\s*\(\s*"?phv_in_data\[', line):
+            in_pin = True
+        elif re.match(r"^\s*pin\s*\(", line):
+            in_pin = False
+        if in_pin and re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
+            skip_depth = line.count("{") - line.count("}")
+            removed += 1
+            continue
+        kept.append(line)
+    if removed != 2 * 512:
+        sys.exit(f"break_views.py: found {removed} timing groups in the pins phv_in_data of {name}, not 1024")
+    with open(os.path.join(folder, name), "w") as liberty:
+        liberty.writelines(kept)
+
     # Written SDC whose output budget of scan_out[15] is 10 ps larger than the project's
     folder = os.path.join(bad, "changed_budget")
     copy_folder(good, folder)
