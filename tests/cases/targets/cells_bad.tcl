@@ -34,6 +34,13 @@ set removed ""
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![string match spare_*_tie* [$inst getName]]} {
     set removed [$inst getName]
+    # A spare's tie nets are dont_touch, which stops the instance's removal
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     break
   }
