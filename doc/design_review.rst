@@ -212,7 +212,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Release 1.2's layout holds no spare cells. A functional fix found after the base layers are taped out would need a full mask set for every copy of the stage.
      - high
      - The base places spare cells after global placement (*Jacana-MAU Specification*, "Spare cells"), and metal stepping 1 proves them with a real change made in wires and vias alone: signed MIN and MAX on the clock raise's delivered database (``make metal``, sign-off configuration ``signoff/mau_metal.toml`` with ``frozen`` keeping ``base_layers``).
-     - Build of this commit's parent flow (run record "Metal stepping 1, first build"): the base placed 377 spares and 94 ties in 42 clusters. The clock raise on it signs off (``SIGNOFF PASS``, 30 checks). The base misses hold at FF by 2.2 ps on one SRAM write enable after its ECO stage, so it does not sign off yet. Metal stepping 1 routed with 103 spares and flow timing of +3.3 ps setup and +9.0 ps hold; its sign-off has not run. Record "Release 1.3, first build": the delivered base with the ECO stage's hold pass signs off (``SIGNOFF PASS``, 28 checks, hold +19.9 ps at FF), with 81,875 placed cells and 471 spares; the clock raise is that base unchanged. Open until metal stepping 1 signs off.
+     - Build of this commit's parent flow (run record "Metal stepping 1, first build"): the base placed 377 spares and 94 ties in 42 clusters. The clock raise on it signs off (``SIGNOFF PASS``, 30 checks). The base misses hold at FF by 2.2 ps on one SRAM write enable after its ECO stage, so it does not sign off yet. Record "Release 1.3, first build": the delivered base with the ECO stage's hold pass signs off (``SIGNOFF PASS``, 28 checks, hold +19.9 ps at FF), with 81,875 placed cells and 471 spares; the clock raise is that base unchanged. Record "Release 1.3": in one ``make signoff`` from an empty build folder the base, the clock raise and metal stepping 1 (103 spares used, 13 mask layers changed) end ``SIGNOFF PASS`` with 29, 30 and 30 checks, ``frozen`` with ``base_layers`` among the stepping's. Passes.
    * - R32
      - The hand-off of release 1.2 gives Liberty views of the ``func`` mode alone, so a chip that integrates from the abstract cannot time the scan hops between stages in shift.
      - medium
@@ -222,12 +222,12 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - ``equiv`` of the metal stepping against a full synthesis of the new RTL left 28 match-index registers undecided: two independent ABC runs build their CRC trees differently, and the proof does not close on them.
      - medium
      - ``files.synth`` of the metal stepping is the base's synthesized netlist with the fan-in cone of every register that the stepping changes or adds taken from the new RTL's synthesis, and the old logic that then drives nothing swept (``eco/metal/hybrid_netlist.py``). ``rtl`` proves the layout against the new RTL itself, so the reference's hybrid build is checked once more.
-     - On a trial patch of the clock raise's database, ``equiv`` against the hybrid reference passed in 24 s, where the full new synthesis left 28 registers undecided. Not yet run on the delivered metal stepping. Open.
+     - On a trial patch of the clock raise's database, ``equiv`` against the hybrid reference passed in 24 s, where the full new synthesis left 28 registers undecided. Record "Release 1.3": ``equiv`` of the delivered stepping proves 6,505 of 6,505 registers and 571 outputs against the hybrid reference, and ``rtl`` proves 6,474 of 6,506 registers against the new RTL (the rest as in R43). Passes.
    * - R34
      - No tool computes the functional patch. ``eco/metal/patch.v`` is written by hand at the delivered netlist's own signals, so an error in it is found only by the proofs and the gate simulation, not prevented.
      - medium
      - ``equiv`` against the new RTL's synthesis and ``rtl`` against the new RTL, and sign-off's gate simulation of every bench run on the patched netlist. The runbook in *Jacana-MAU Integration Notes* asks for all three before a stepping is delivered.
-     - Gate simulation passed 20 of 20 runs on the trial patch. Not yet run on the delivered metal stepping. Open.
+     - Gate simulation passed 20 of 20 runs on the trial patch. Record "Release 1.3": on the delivered stepping ``equiv``, ``rtl`` and the gate simulation (20 of 20 runs, synthesized and final netlists) pass. A patch error that none of the three sees stays possible, so the row stays open as a weakness of the method.
    * - R35
      - The spare flip-flops are not in the scan chains, so the 24 registers that metal stepping 1 puts on them (the signed flags of cycles 5 and 6) are not scan tested.
      - low
@@ -237,7 +237,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - A spare's output is open in the base, so the base's wires run over it. When a patch uses the spare, the held wire blocks the new pin, and the metal stepping's first route left 2 shorts on M2 at two result XNORs.
      - medium
      - The metal route gives up the wires of the nets in each violation, the blocking held net among them, and routes them again in a new session; no cell moves. A held clock net is given up only when the violations name no other held net, so that the clock tree keeps its wires where another net can make room. The nets given up are listed (``metal_2_released.txt``), and the wire check (``flow/eco_route_check.tcl``) lets them, and no other untouched net, have new wires. ``make raise-route-check-bad`` shows the check failing on a list that names a touched net.
-     - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. Record "Release 1.3, first build": with the clock net kept held in the second session, that session left one violation naming only the clock net, which was then given up for a third session, so keeping the clock's wire did not succeed there. ``make raise-route-check-bad`` fails as it should. Open.
+     - In both metal attempts the first route session left 2 shorts on M2 at new spare pins; the second session routed them with 0 violations (39 s and 49 s), and the wire check passed with 2 released nets. In the second attempt one released net is a clock leaf net (``clknet_leaf_1_u_execute.clock_out``), which sign-off's ``frozen`` clock-tree check may reject; not yet run. Record "Release 1.3, first build": with the clock net kept held in the second session, that session left one violation naming only the clock net, which was then given up for a third session, so keeping the clock's wire did not succeed there. ``make raise-route-check-bad`` fails as it should. Record "Release 1.3": the same three sessions (2, 1 and 0 violations) released the same two nets, and sign-off's ``frozen`` check of the clock tree passed with the released clock net, as did the port-register skew of the stepping (26.1 ps at SS, the clock raise's 26.0 ps). Passes, with the clock net's wire given up.
    * - R37
      - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
      - low
@@ -252,12 +252,12 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - On the base with spare cells, the ECO stage's hold repair reached its 20 ps aim on estimates and left -2.2 ps at FF on the extracted route, at one SRAM write enable (``u_control.u_table_engine.entry_write_s3[3]`` to ``u_action.gen_way[3].u_action_bank.u_ram/we_in``). The repair times each net that it changes on estimates, and where the routed wire differs from the estimate the figure moves after the route. Why this path moved by 22 ps was not traced.
      - high
      - A hold pass in the ECO stage (``flow/eco.mk``): where the route's extracted hold slack is under 10 ps, the routed result goes through the same repair once more, hold alone, on the flow's extraction of that route, and its new cells are routed in the same way. The wire check then holds every untouched net to the routed base.
-     - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The base's ``--record`` sign-off on that build ended ``SIGNOFF PASS`` with hold +19.9 ps at FF. Passes on that build; the release build is still to come.
+     - Build of record "Release 1.3": the first route read -2.2 ps on the same endpoint; the hold pass added 20 cells, routed 40 nets again (0 violations, 346 s) and read +19.9 ps after its route. The base's ``--record`` sign-off on that build ended ``SIGNOFF PASS`` with hold +19.9 ps at FF. Record "Release 1.3": the release build repeated every figure (hold pass 20 cells, 40 nets, 310 s), and the base's sign-off in ``make signoff`` passed with hold +19.9 ps at FF. Passes.
    * - R40
      - Metal stepping 1 stores each slot's cycle 6 signed flag inverted in its spare flip-flop, so that the result's sign bit passes an XOR of the result cluster, while the RTL stored the flag itself. Sign-off's ``equiv`` and ``rtl`` match no register that holds the opposite value of its partner, so the 12 spare flip-flops stayed unmatched and the 12 result sign bits behind them (``u_execute.vector_out[31]``, ``[63]`` and so on) unproved: both checks failed on the first build of release 1.3.
      - high
      - The stepping's RTL holds the flag inverted (``signed_n_s6`` in ``rtl/mau_execute.v``, behind ``MAU_SIGNED_MINMAX``), so that the layout and the RTL hold the same value in every register. The base's RTL is unchanged, and its synthesized netlist stays release 1.2's.
-     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). On the same layout with the RTL holding the flag inverted, ``equiv`` passed 6 of 6 items and ``rtl`` 7 of 7; the stepping's design, bench, mutants and coverage checks passed on that RTL, and the stepping's whole ``--record`` sign-off on that layout ended ``SIGNOFF PASS`` with 29 checks. Open until both pass in the release build's sign-off.
+     - Build of record "Release 1.3, first build": with the flag held as it was, ``equiv`` failed (5 of 6 items, 12 registers unmatched) and ``rtl`` failed (4 of 6 items). On the same layout with the RTL holding the flag inverted, ``equiv`` passed 6 of 6 items and ``rtl`` 7 of 7; the stepping's design, bench, mutants and coverage checks passed on that RTL, and the stepping's whole ``--record`` sign-off on that layout ended ``SIGNOFF PASS`` with 29 checks. Record "Release 1.3": ``equiv`` (6 of 6 items) and ``rtl`` (7 of 7) pass in the release build's sign-off of the stepping. Passes.
    * - R41
      - Metal stepping 1 adds flip-flop to flip-flop paths with no gate between them: each slot's cycle 5 spare flip-flop drives its cycle 6 one directly. On the first build of release 1.3 the worst, ``spare_decode10_dffhqnx1_0`` to ``spare_operand8_dffhqnx1_0``, had +9.0 ps of hold at FF, under the 10 ps that the base keeps for flat chip timing (R24).
      - low
@@ -267,7 +267,12 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Metal stepping 1 changes 13 of the 20 mask layers (M1 to M7 and V1 to V6), because its route may use every signal layer. A stepping whose wires stayed under M5 would leave four more masks (V5, M6, V6, M7) as they are.
      - medium
      - ``METAL_TOP_LAYER`` (``flow/metal.mk``) caps the patch's global and detailed route. On the first build of release 1.3 the cap at M5 first stopped the router at once (``DRT-0510``: its ``-top_routing_layer`` option is gone), which ``flow/eco_route_run.tcl`` now sets through ``set_routing_layers``; the second try stopped on ``DRT-0155``: the incremental global route had left a stripped net (``_000001_``) a guide on M6. The path that remains is to route the patch's nets in a session of their own with every held net as fixed wiring, and splice their wires back, as the flow's notes on metal-only changes describe.
-     - The release build routes without a cap (13 masks). Open.
+     - The release build routes without a cap (13 masks). A probe on the first build's patched database (scripts outside the repository) routed the 263 nets in a scratch session from the DEF, with every held net as fixed special wiring and the route capped at M5: 2 shorts on M2 after 1,479 s (11.2 GB), at the same held nets that the uncapped route gives up (R36), and no wire above M5. The second session, which gives those nets up, did not finish, so a clean capped route is not shown. The probe also found that the cap alone keeps no more masks: the patch strips 15 nets whose old wires reach V5 and above (36 V5, 60 M6, 4 V6 and 6 M7 shapes), so V5 to M7 change even with no new wire there. Only with that old wiring left in place, unconnected, did the wire check pass with 9 changed layers (M1 to M5), and sign-off's DRC and LVS of such floating metal were not run. A fix needs the patch to strip only the branches that change. Open.
+   * - R43
+     - Sign-off's ``rtl`` check proves 6,450 of the base's 6,482 registers equal to the RTL (6,474 of 6,506 in metal stepping 1). The other 32, the match index registers behind the CRC hash of way 3, and the 32 address inputs of that way's match SRAM that they drive, rest on 64 random runs of 20,000 cycles, because the proof does not close through the hash. The check passes with a note that it is not a full proof.
+     - medium
+     - ``equiv`` proves every register and macro input of the layout equal to the synthesized netlist, and the bench runs on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists. The gap is between the RTL and the synthesized netlist for those 32 registers, where only simulation stands.
+     - Record "Release 1.3": ``rtl`` on the base, the clock raise and metal stepping 1 ended with 0 differences in the random runs, and the gate simulation passed 20 of 20 runs on each. The same note stands in the first build of release 1.3. Open, listed as a weakness.
 
 Status
 ======

@@ -20,19 +20,19 @@ mau_eco,bench_latency_cycles,7
 mau_eco,bench_vector_rate_pct,100
 mau_eco,bench_window_end_ns,10117
 mau_eco,bench_window_start_ns,8215
-mau_eco,cell_area_um2,9518.22
+mau_eco,cell_area_um2,9578.62
 mau_eco,core_area_um2,38752.5
 mau_eco,die_area_um2,39614.8
 mau_eco,excepted_endpoints,372
 mau_eco,exceptions,9
-mau_eco,hold_slack_ns,0.019431
+mau_eco,hold_slack_ns,0.019931
 mau_eco,max_delays_ns,15.8889
 mau_eco,period_ns,0.8889
-mau_eco,power_mw,99.831
-mau_eco,setup_slack_ns,0.01645
+mau_eco,power_mw,99.8616
+mau_eco,setup_slack_ns,0.011172
 mau_eco,synth_cells,66484
 mau_eco,timed_endpoints,29688
-mau_eco,wire_length_um,721392
+mau_eco,wire_length_um,723510
 mau_metal,bench_latency_cycles,7
 mau_metal,bench_vector_rate_pct,100
 mau_metal,bench_window_end_ns,10117
