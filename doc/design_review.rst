@@ -217,7 +217,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - The hand-off of release 1.2 gives Liberty views of the ``func`` mode alone, so a chip that integrates from the abstract cannot time the scan hops between stages in shift.
      - medium
      - ``make handoff`` also writes ``mau_shift_SS.lib`` and ``mau_shift_FF.lib`` from the shift constraints, each corner in a session of its own, with sign-off's copies of the sequential Liberty files, and the read-back reads all four views.
-     - The shift views of both revisions of release 1.2's clean build read back with no failure (1,767 arc sets each), and ``make handoff-check-bad`` fails on a slow shift view whose cell is renamed. Views of the metal stepping not yet written. Partly done.
+     - The shift views of both revisions of release 1.2's clean build read back with no failure (1,767 arc sets each), and ``make handoff-check-bad`` fails on a slow shift view whose cell is renamed. On the first build of release 1.3 the stepping's views were written and passed the read-back with R37's arc check; on the build of record "Release 1.3" the base's did, and the other two revisions' read-back was not seen to end before that build's machine was replaced. Partly done until the release build's views of all three read back.
    * - R33
      - ``equiv`` of the metal stepping against a full synthesis of the new RTL left 28 match-index registers undecided: two independent ABC runs build their CRC trees differently, and the proof does not close on them.
      - medium
@@ -242,7 +242,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - The hand-off read-back fails a Liberty view only if it has no pins or no timing arcs, so a view that lost most of its arcs (the shift view written with the kit's clock gate files kept 17 arc sets of 1,767) would read back without a failure.
      - low
      - The read-back (``scripts/handoff_readback.tcl``) now fails a view in which any data input lacks a setup or a hold check, or any output a clock-to-output arc, apart from the checks that the constraints leave out with a written reason (the resets' hold, ``scan_en``'s setup in ``func``, both test pins in shift). It also fails where the two corners of one mode differ in arcs, or where a shift view lacks a ``func`` arc on any pin but the two test pins.
-     - On the views of metal stepping 1 from the first build of release 1.3 the check passes. ``make handoff-check-bad`` gains a slow shift view whose 512 vector inputs lost their 1,024 checks, which fails the arc check and both comparisons that take in that view. The release build's views are still to be read back. Open until then.
+     - On the views of metal stepping 1 from the first build of release 1.3 the check passes. ``make handoff-check-bad`` gains a slow shift view whose 512 vector inputs lost their 1,024 checks, which fails the arc check and both comparisons that take in that view. On the build of record "Release 1.3", ``make handoff-check`` passed on the base's views with the arc check; the other two revisions' read-back and ``make handoff-check-bad`` were not seen to end before that build's machine was replaced. Open until the release build's views of all three and the bad inputs are read back.
    * - R38
      - For the metal stepping's instruction set, the bench reads each run's ``*.metal.*`` case file where one exists and the base's file where none does. A run whose metal file is missing by mistake would check the base's expectations without saying so.
      - low
@@ -262,7 +262,7 @@ Release 1.1 was then read as the chip team that places the block 192 times would
      - Metal stepping 1 adds flip-flop to flip-flop paths with no gate between them: each slot's cycle 5 spare flip-flop drives its cycle 6 one directly. On the first build of release 1.3 the worst, ``spare_decode10_dffhqnx1_0`` to ``spare_operand8_dffhqnx1_0``, had +9.0 ps of hold at FF, under the 10 ps that the base keeps for flat chip timing (R24).
      - low
      - None in this stepping. Both flip-flops hang on one branch of ``clk`` down to the leaf clock gates of cycles 5 and 6, so flat timing removes the same common path and should cost this path nothing; ``make flat`` on the stepping measures it. A later stepping can put the operand cluster's spare ``BUFx4`` between them.
-     - Sign-off's hold limit is met (``slack`` passes). Open, listed as a weakness until ``make flat`` has run on the release build.
+     - Sign-off's hold limit is met (``slack`` passes). On the build of record "Release 1.3" ``make flat`` ended ``FLAT PASS`` on the stepping, but its slack on this path was not read before that build's machine was replaced. Open, listed as a weakness until the release build's ``make flat`` is read.
    * - R42
      - Metal stepping 1 changes 13 of the 20 mask layers (M1 to M7 and V1 to V6), because its route may use every signal layer. A stepping whose wires stayed under M5 would leave four more masks (V5, M6, V6, M7) as they are.
      - medium

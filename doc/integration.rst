@@ -2,18 +2,18 @@
 Jacana-MAU Integration Notes
 ==============================
 
-Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Two revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base. Its ECO may change only cell sizes, Vt and buffers.
+Jacana-MAU is one match-action stage, placed 192 times on the chip, twelve ingress and twelve egress stages in each of eight pipes. The stages of a pipe abut west to east, so ``phv_out`` of one stage meets ``phv_in`` of the next without routing. Software reaches the stages over a register ring on ``ring_clk``, which the chip wires from stage to stage along their south edges. Three revisions are delivered. The base runs at 1.08 GHz. The clock raise runs at 1.125 GHz and keeps the outline, pins, power grid and clock tree of the base. Its ECO may change only cell sizes, Vt and buffers. Metal stepping 1 adds the signed MIN and MAX opcodes (``SMIN``, ``SMAX``) to the clock raise through spare cells of the base, in wires and vias alone, and also runs at 1.125 GHz.
 
-The base is delivered after its ECO stage, which repairs hold on the routed base against sign-off's budgets and extraction and keeps every wire that it does not touch. The figures on this page come from the build of run record "Release 1.2": ``make signoff`` from an empty build folder at commit 86aa7de to the routed base, resumed at commit a318d53 through the ECO stage and the clock raise, and ``signoff run --record`` of each revision on that build. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
+The base is delivered after its ECO stage, which repairs hold on the routed base against sign-off's budgets and extraction and keeps every wire that it does not touch. The figures on this page come from the build of run record "Release 1.3": ``make signoff`` in a new clone with an empty build folder at commit 75cd08b, which was brought forward to later commits while it ran, each time before any stage read a changed file. That build signed off all three revisions but did not end clean, and its flat timing slacks and part of its hand-off read-back were lost with its machine; where this page gives older figures for those, it says so. The sign-off figures are those of the sign-off runs inside that ``make signoff``. Where a figure comes from elsewhere, the text next to it says so. The SRAM and regfile timing views are typical only, and their power is the kit's Liberty with the specification's assumed figures, so the timing, power and IR figures that involve the macros are estimates.
 
-Both revisions sign off on that build (``SIGNOFF PASS`` in the record and release runs of both), and the project's own targets of both revisions (cell count, cells that drive nothing, ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed. Release 1.2 is not yet marked, because its one clean ``make signoff`` is still to run. *Jacana-MAU Releases* lists the releases by commit.
+All three revisions sign off on that build. The sign-off runs of ``make signoff`` ended ``SIGNOFF PASS`` with 29 checks for the base and 30 each for the clock raise and metal stepping 1, and the ``--record`` runs on the same databases ended ``SIGNOFF PASS`` with 28, 29 and 29 checks and the same figures. The project's own targets of the three revisions (cell count, spare cells, cells that drive nothing, the clock raise's ECO budget, clock arrival and port-register skew, scan shift simulation) passed with no target missed. Release 1.3 is not marked yet. *Jacana-MAU Releases* lists the releases by commit.
 
-The base's ECO stage added 290 cells (285 delay cells and 5 buffers for slew) and moved no cell of the routed base. Only the 569 nets on them were routed again. The clock raise is the delivered base after two ECO rounds. Round 1 (Vt swaps) found setup met at 888.9 ps and swapped no cell. Round 2 added 3 delay cells (``HB4xp67``) for a hold slack of 18 ps, moved no cell, and routed 6 nets again. The pins, power grid, clock tree and scan chains are therefore the same in both revisions. Where the two revisions share a figure, it is given once.
+The base's ECO stage added 337 cells (326 delay cells and 11 buffers for slew) and moved no cell of the routed base. Its repair added 317 of them. The route of those left -2.2 ps of hold at FF on one SRAM write enable, so the stage's hold pass added the other 20 on the extraction of that route. Only the 643 nets on the new cells were routed again. The clock raise is the delivered base after two ECO rounds, which found nothing to change on this build. Round 1 (Vt swaps) found setup met at 888.9 ps (+11.2 ps) and swapped no cell. Round 2 found hold above its aim of 18 ps (+19.9 ps), added no cell and routed no net, so the clock raise is the delivered base in content. Metal stepping 1 is the clock raise with 103 spare cells put to use and 263 nets routed again (see `Spare cells and metal fixes`_). The pins, power grid, clock tree and scan chains are therefore the same in all three revisions. Where revisions share a figure, it is given once.
 
 Outline and pins
 ================
 
-The die is 226.422 x 174.960 um, and the core is inset by 1.08 um on all sides. Stages abut at a pitch of 226.422 um. Each signal pin is a 0.240 x 0.024 um shape that touches the die edge and sits on a routing track of 0.048 um pitch, so neighbouring pins are 0.288 um or 0.336 um apart. The positions below are pin centres in block coordinates, placed by ``flow/pins.tcl`` and read from the DEF of the routed database (``6_final.def``). They are the same as in the earlier runs, and a sample of them agrees with the delivered LEF, which gives the exact shapes.
+The die is 226.422 x 174.960 um, and the core is inset by 1.08 um on all sides. Stages abut at a pitch of 226.422 um. Each signal pin is a 0.240 x 0.024 um shape that touches the die edge and sits on a routing track of 0.048 um pitch, so neighbouring pins are 0.288 um or 0.336 um apart. The positions below are pin centres in block coordinates, placed by ``flow/pins.tcl`` and read from the DEF of the routed database (``6_final.def``). They are the same in all three revisions and as in the earlier runs, and a sample of them agrees with the delivered LEF, which gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The clock raise has the base's tree, and its delay cells load no clock net, so the table holds for both revisions.
+The block's tree is built to its clock pins. The table gives the mean clock arrival at the registers, counted from the clock pin on extracted wires, as sign-off measures it. The earliest and the latest clock pin come from the project's ``clocks.tcl`` (``make targets``) on the same database, which runs at SS and FF only. For ``clk`` that range takes in the clock pins of the 11 macros, and the earliest macro sets its lower end. The shift mode has the same arrivals. The clock raise is the delivered base in content, so the table holds for it as well. Metal stepping 1 keeps the tree. On ``clk`` its arrivals are within 0.1 ps of these. On ``ring_clk`` they are 0.7 to 1.3 ps later, with a mean of 188.0 ps at SS, 134.9 ps at TT and 105.3 ps at FF, and a range of 174.1 to 195.4 ps at SS and 97.0 to 110.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -185,35 +185,35 @@ The block's tree is built to its clock pins. The table gives the mean clock arri
      - Earliest to latest (ps)
    * - ``clk``
      - SS
-     - 339.0
-     - 276.5 to 404.3
+     - 337.8
+     - 275.5 to 382.6
    * - ``clk``
      - TT
-     - 247.5
+     - 246.4
      - not measured
    * - ``clk``
      - FF
-     - 196.6
-     - 160.5 to 227.9
+     - 195.5
+     - 157.1 to 217.1
    * - ``ring_clk``
      - SS
-     - 186.6
-     - 173.5 to 193.2
+     - 186.7
+     - 173.4 to 193.5
    * - ``ring_clk``
      - TT
-     - 133.9
+     - 134.0
      - not measured
    * - ``ring_clk``
      - FF
-     - 104.5
-     - 96.8 to 108.8
+     - 104.6
+     - 96.7 to 109.0
 
-The registers at the ports are close to the mean. Sign-off puts the 1,047 port registers on ``clk`` within 24.5 ps of it at SS, 16.7 ps at TT and 15.0 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The farthest are ``data_s0[302]`` at SS, ``valid_s0`` at TT and ``u_control.u_table_engine.token_index_s3[6]`` at FF. The 116 port registers on ``ring_clk`` are within 6.6 ps at SS. The chip's tree must bring ``clk`` to neighbouring stages within 40 ps of each other, because each stage's port budgets count from its mean arrival (see `Timing between abutted stages`_).
+The registers at the ports are close to the mean. Sign-off puts the 1,050 port registers on ``clk`` within 26.0 ps of it at SS, 18.0 ps at TT and 13.5 ps at FF, against the specification's 5% of the period (46.3 ps in the base, 44.4 ps in the clock raise). The farthest is ``data_s0[230]`` at all three corners. The 118 port registers on ``ring_clk`` are within 6.9 ps at SS. Metal stepping 1 has the same port registers, within 26.1 ps on ``clk`` and 7.4 ps on ``ring_clk`` at SS. The chip's tree must bring ``clk`` to neighbouring stages within 40 ps of each other, because each stage's port budgets count from its mean arrival (see `Timing between abutted stages`_).
 
 Slack and hold margin
 ---------------------
 
-Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +52.4 ps of slack in the base and +16.4 ps in the clock raise, in both worst into the write data of SALU 1's counter regfile. The table gives the worst hold slack, which is the same in both modes.
+Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +47.1 ps of slack in the base and +11.2 ps in the clock raise, in both worst from the instruction register (``u_action.instruction_s5[148]``) into an operand register of slot 9 (``u_execute.gen_slot[9].gen_alu.operand_a_s6[25]``). Metal stepping 1 has +3.3 ps, on a path of the same kind into slot 1 (``u_action.instruction_s5[16]`` to ``u_execute.gen_slot[1].gen_alu.operand_a_s6[31]``). The table gives the worst hold slack, which is the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +221,21 @@ Sign-off times both modes at SS, TT and FF on extracted wires. Setup at SS has +
    * - Corner
      - Base (ps)
      - Clock raise (ps)
+     - Metal stepping 1 (ps)
    * - SS
-     - +36.7
-     - +36.7
+     - +46.9
+     - +46.9
+     - +26.3
    * - TT
-     - +24.2
-     - +28.0
+     - +30.2
+     - +30.2
+     - +16.3
    * - FF
-     - +14.6
-     - +19.4
+     - +19.9
+     - +19.9
+     - +9.0
 
-The hold figures above are the block's alone. The chip times the stages flat, so the base keeps a margin for that: its ECO stage repairs hold to 20 ps against sign-off's budgets on sign-off's own extraction, which leaves +14.6 ps at FF on a ``ring_clk`` scan hop inside ``u_ring.ring_result``. The clock raise's round 2 then gave three more delay cells to paths under 18 ps, for +19.4 ps. The next section gives what flat timing costs.
+The hold figures above are the block's alone. The chip times the stages flat, so the base keeps a margin for that. Its ECO stage repairs hold to 20 ps against sign-off's budgets on sign-off's own extraction, and where the extracted route falls under 10 ps it runs a hold pass on that route. This leaves +19.9 ps at FF, from ``u_control.u_table_engine.staging_action[18]`` into the write data of action bank 3 (``u_action.gen_way[3].u_action_bank.u_ram/wd_in[18]``). The clock raise's round 2 found no path under its aim of 18 ps and added nothing. Metal stepping 1 adds paths from flip-flop to flip-flop with no gate between them, since each slot's cycle 5 spare flip-flop drives its cycle 6 one directly. The worst of these sets the stepping's hold slack at every corner, +9.0 ps at FF (``spare_decode10_dffhqnx1_0`` to ``spare_operand8_dffhqnx1_0``). This meets sign-off's limit but not the base's own margin of 10 ps. A stepping can add delay there only through spare cells. The next section gives what flat timing costs.
 
 Timing between abutted stages
 -----------------------------
@@ -243,7 +247,7 @@ Timing between abutted stages
 * Each mode's own SDC is read at the top, with its derates, case analysis and port budgets, and the driving cell of ``clk`` now drives both stages' clock pins.
 * The chip's skew between neighbouring stages is a fixed extra delay on stage B's clock pins (or stage A's, for a negative skew), the same on both clocks.
 
-On the build of record "Release 1.2" the analysis ended ``FLAT PASS``. The table gives its worst slacks in ps, across the boundary at the allowed skew of 40 ps either way:
+On the build of record "Release 1.3" the analysis of all three revisions ended ``FLAT PASS``, but its slacks were not read before that build's machine was replaced. On the build of record "Release 1.2" it ended ``FLAT PASS`` too, and the table gives that build's worst slacks in ps, across the boundary at the allowed skew of 40 ps either way:
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +336,9 @@ Each budget is the part of the period that the block leaves to the outside, coun
      - 2,500 ps (50%), path bounded to 5,000 ps
      - none
 
-The base figures are in ``constraints/mau.sdc`` and ``signoff/mau.limits.toml``, those of the clock raise in ``eco/func.sdc`` and ``signoff/mau_eco.limits.toml``. In the shift mode both clocks run at 10 ns, and all ports take 40% in and 38% out (4,000 ps and 3,800 ps). ``scan_en`` and ``scan_mode`` are constants in each mode (see `Scan`_).
+The base figures are in ``constraints/mau.sdc`` and ``signoff/mau.limits.toml``, those of the clock raise in ``eco/func.sdc`` and ``signoff/mau_eco.limits.toml``. Metal stepping 1 reads the clock raise's constraints and limits, so its budgets are the clock raise's. In the shift mode both clocks run at 10 ns, and all ports take 40% in and 38% out (4,000 ps and 3,800 ps). ``scan_en`` and ``scan_mode`` are constants in each mode (see `Scan`_).
 
-Note that the two vector budgets are not a split of one cycle between neighbouring stages. The outside of a stage's output is the next stage's input logic, which is allowed 60% of the period by its budget, while the output path itself may take 62%. The path between two stages must therefore be timed at the chip level with the Liberty views of both. The vector leaves a stage from a register, and in the next stage it passes the key crossbar before its first register. At SS the worst vector output (``phv_out_data[46]``) has 267.3 ps of slack against its budget in the base and 243.3 ps in the clock raise.
+Note that the two vector budgets are not a split of one cycle between neighbouring stages. The outside of a stage's output is the next stage's input logic, which is allowed 60% of the period by its budget, while the output path itself may take 62%. The path between two stages must therefore be timed at the chip level with the Liberty views of both. The vector leaves a stage from a register, and in the next stage it passes the key crossbar before its first register. At SS the worst vector output (``phv_out_data[46]``) has 235.4 ps of slack against its budget in the base and 211.3 ps in the clock raise and in metal stepping 1.
 
 Traffic
 =======
@@ -355,7 +359,7 @@ The core keeps processing vectors through a ring reset. A core reset (``rst_n``)
 Scan
 ====
 
-Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for the base (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all. The clock raise has the same chains, because round 2 changes no chain's order. Its delay cells only lengthen paths.
+Every flip-flop is a scan flip-flop except the 12 stages of the block's six synchronizers. The flow stitches 16 chains and, after the clock tree, reorders each chain along the tree with both ends on flip-flops near the mean clock arrival. The table is the chain list that the flow wrote for the base (``scan_chains.txt`` in the flow's results), 6,469 flip-flops in all. The clock raise and metal stepping 1 have the same chains. Neither changes a chain's order, and the spare flip-flops that the stepping uses are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +469,7 @@ Every flip-flop is a scan flip-flop except the 12 stages of the block's six sync
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``rst_n`` and ``ring_rst_n`` high, and run ``clk`` and ``ring_clk`` at 10 ns (100 MHz). ``scan_mode`` bypasses the reset synchronizers, so in test the reset pins act on the flip-flops directly. The clock gates take ``scan_en`` as their test enable, so the gated branches shift too. The scan flip-flop has only an inverting output, so each stage of a chain inverts. A bit at ``scan_in`` appears at ``scan_out`` after as many shifts as the chain has flip-flops, inverted when that number is odd, which the last column shows.
 
-The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,236.3 ps of setup slack at SS in both revisions, and the same hold slack as the ``func`` mode, on the same scan hops. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this run it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly, and ``make raise-targets`` on the same build did so on the clock raise's netlist.
+The shift constraints (``constraints/shift.sdc``) give both clocks 10 ns with 300 ps of setup uncertainty and 10 ps of hold, and the port budgets above. In sign-off the shift mode has 5,308.2 ps of setup slack at SS in the base and the clock raise and 5,308.1 ps in metal stepping 1, and the same hold slack as the ``func`` mode, on the same paths. The project's scan shift simulation (``make targets``) drives both clocks from one 100 MHz clock. In this build it shifted all 16 chains of the base's netlist, 6,469 flip-flops, correctly, and the own targets of the clock raise and metal stepping 1 did so on their netlists.
 
 The flow sizes the tree of ``scan_en`` to some 6,500 pins by the design rules only, and sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode. The tester must therefore leave at least one shift cycle between a change of either pin and the next clock edge. Capture is not a separate mode. Sign-off times ``func`` with both pins at 0 and ``shift`` with both at 1, so capture timing with ``scan_mode`` high has not been checked.
 
@@ -496,22 +500,22 @@ Sign-off measures the block's static drop from its M9 pins, with all 21 straps o
      - 11.81 mV (1.69%)
      - 67.5%
    * - VSS, base
-     - 8.98 mV (1.28%)
+     - 8.50 mV (1.21%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.52 mV (1.22%)
-     - 48.7%
+     - 9.00 mV (1.29%)
+     - 51.4%
    * - VDD, clock raise
      - 5.85 mV (0.84%)
      - SALU 1 counter regfile (174.9, 18.0)
      - 11.65 mV (1.66%)
      - 66.6%
    * - VSS, clock raise
-     - 9.35 mV (1.34%)
+     - 8.85 mV (1.26%)
      - clock buffer of the macro clocks (168.2, 32.9)
-     - 8.15 mV (1.16%)
-     - 46.6%
+     - 8.65 mV (1.24%)
+     - 49.4%
 
-The clock raise has the same grid and 3 more buffers, and its drop is larger because it runs the workload at the higher clock (see `Power on the workload`_). The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
+The clock raise has the same grid and cells, and its drop is larger because it runs the workload at the higher clock (see `Power on the workload`_). Metal stepping 1 gives the clock raise's figures at the same points, to 0.01 mV. The chip must feed all 42 straps, since the figure assumes all of them at the supply. The drop rests on the assumed macro power, so it is an estimate.
 
 Power on the workload
 ---------------------
@@ -524,23 +528,29 @@ Sign-off takes the power of the routed netlist with its parasitics at TT in the 
    * - Group
      - Base (mW)
      - Clock raise (mW)
+     - Metal stepping 1 (mW)
    * - Macros
      - 82.27
      - 83.89
+     - 83.89
    * - Combinational logic
-     - 8.77
-     - 8.95
+     - 8.78
+     - 8.96
+     - 8.96
    * - Sequential cells
-     - 3.91
-     - 4.00
+     - 3.93
+     - 4.01
+     - 4.01
    * - Clock tree
-     - 2.92
+     - 2.93
+     - 3.00
      - 3.00
    * - Total
-     - 97.87
-     - 99.83
+     - 97.90
+     - 99.86
+     - 99.87
 
-Leakage is 1.52 mW of the total in both revisions, since the clock raise adds only 3 small buffers. The base run uses 1,091.3 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,097.8 nJ). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise.
+Leakage is 1.52 mW of the total in all three revisions, since the clock raise has the base's cells and metal stepping 1 only puts spare cells to use. The base run uses 1,091.7 nJ. The clock raise runs the same workload with ``clk`` at 0.888 ns, because the testbench's 1 ps time precision rounds half of 0.8889 ns to 444 ps (10,996.3 ns, 1,098.1 nJ, and 1,098.2 nJ in metal stepping 1). The macro figure and the total rest on the assumed macro power, so they are estimates. At this activity the 192 stages draw about 18.8 W in the base and 19.2 W in the clock raise and in metal stepping 1.
 
 Hand-off views
 ==============
@@ -589,7 +599,7 @@ Every Liberty view is written with sign-off's copies of the kit's sequential Lib
 Read-back
 ---------
 
-``make handoff`` and ``make handoff-check`` ran on both revisions of the build of record "Release 1.2", with the parasitics of their ``--record`` runs, and every view read back with no failure. The shift views were added later. ``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` then ran again on the base and the clock raise of the clean build of release 1.2 (record "Release 1.2, clean build"), with the extraction of its ``make signoff``, and every view, the shift views among them, read back with no failure. The other views came out as before, the SDC files apart from the database's path in their header. ``make handoff-check-bad`` failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell, a slow shift view whose cell is named ``mau_shift``, a written SDC with one output budget 10 ps higher) as it should, each with that failure alone. The views of metal stepping 1 have not been written or read back yet. The read-back of the base and the clock raise found the following.
+``make handoff`` and ``make handoff-check`` ran on both revisions of the build of record "Release 1.2", with the parasitics of their ``--record`` runs, and every view read back with no failure. The shift views were added later. ``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` then ran again on the base and the clock raise of the clean build of release 1.2 (record "Release 1.2, clean build"), with the extraction of its ``make signoff``, and every view, the shift views among them, read back with no failure. The other views came out as before, the SDC files apart from the database's path in their header. ``make handoff-check-bad`` failed each of its bad inputs (a truncated LEF, a clock pin marked as a signal, a GDS without its top cell, a slow shift view whose cell is named ``mau_shift``, a written SDC with one output budget 10 ps higher) as it should, each with that failure alone. On the build of record "Release 1.3", ``make handoff-check`` read the base's views back with no failure, with the arc check of design review R37 (every data input with its setup and hold check, every output with its clock-to-output arc, both corners of a mode alike, the shift views holding the ``func`` views' arcs). The read-back of the clock raise's and metal stepping 1's views and ``make handoff-check-bad`` on that build were not seen to end before its machine was replaced. On the first build of release 1.3 the views of metal stepping 1 passed the same check. The table below is the read-back of release 1.2's clean build, base and clock raise, which found the following.
 
 .. list-table::
    :header-rows: 1
@@ -616,9 +626,9 @@ The two revisions have the same abstract LEF. Their netlists, SPEF and GDS diffe
 Spare cells and metal fixes
 ===========================
 
-The base holds 377 spare cells and 94 tie cells in 42 clusters, placed after global placement beside the logic that is likeliest to change (*Jacana-MAU Specification*, "Spare cells"). Every spare cell is named ``spare_<cluster>_<cell>_<n>``, its tie cells ``spare_<cluster>_tie<n>``. The spare map (``runs/images/metal1_spare_map.png``, from ``flow/spare_map.tcl``) shows them over the routed layout of metal stepping 1, the free ones apart from the ones that the stepping uses. Free spares have their inputs tied low and their outputs open; the spare flip-flops are clocked from their cluster's clock gate, and are not in the scan chains.
+The base holds 377 spare cells and 94 tie cells in 42 clusters, placed after global placement beside the logic that is likeliest to change (*Jacana-MAU Specification*, "Spare cells"). Every spare cell is named ``spare_<cluster>_<cell>_<n>``, its tie cells ``spare_<cluster>_tie<n>``. The spare map (``runs/images/metal1_spare_map.png``, from ``flow/spare_map.tcl``) shows them over the routed layout of metal stepping 1, the free ones apart from the ones that the stepping uses. It was drawn on the first build of release 1.3, whose patch put the same spares to use as the release build's. Free spares have their inputs tied low and their outputs open; the spare flip-flops are clocked from their cluster's clock gate, and are not in the scan chains.
 
-Metal stepping 1 is made from the clock raise's delivered database by ``make metal``, and signed off by ``make metal-signoff`` with ``signoff/mau_metal.toml``. Its figures so far are in the run records "Metal stepping 1, first build" and "Release 1.3, first build"; its sign-off has not run yet.
+Metal stepping 1 is made from the clock raise's delivered database by ``make metal``, and signed off by ``make metal-signoff`` with ``signoff/mau_metal.toml``. On the release build the patch used 103 spare cells of 9 functions, 8 in each of the 12 slots and 7 in the ring's cluster, and left 263 nets to route, 160 of them stripped of their wires (``metal_1_patch.log``). The route gave up two held nets for new pins, ``net38993`` and the clock leaf net ``clknet_leaf_1_u_execute.clock_out`` (``metal_2_released.txt``), and ended with no violation in its third session. The wire check found every other net's wires as in the clock raise. The wiring changed on 13 mask layers (M1 to M7 and V1 to V6), and V0, V7, M8, V8, M9, V9 and Pad were kept (``metal_2_masks.log``). The stepping's sign-off passed 30 checks, among them ``frozen`` with the base layers, pins, outline and clock tree unchanged, and ``equiv`` and ``rtl`` against the new RTL.
 
 A metal fix
 -----------
@@ -636,8 +646,8 @@ A functional fix that must reuse the base-layer masks is made on the delivered d
 Known weaknesses
 ================
 
-Flat timing costs the base's worst hold path nothing at FF, and its margin alone is +14.6 ps. Other paths that launch and capture on the two clock roots that part at the ``clk`` pin lose about 1.2 ps when the chip's driver slows the pin's slew, as the base's worst path of release 1.1 did. A chip driver weaker than the SDC's ``BUFx4`` costs those paths more.
+In release 1.2's flat timing, the base's worst hold path lost nothing at FF, with its margin alone +14.6 ps. On the build of record "Release 1.3" ``make flat`` passed on the three revisions, but its slacks were not read. Other paths that launch and capture on the two clock roots that part at the ``clk`` pin lose about 1.2 ps when the chip's driver slows the pin's slew, as the base's worst path of release 1.1 did. A chip driver weaker than the SDC's ``BUFx4`` costs those paths more.
 
 The scan hops between stages are the tightest paths across the boundary in setup. On M4 in place of M6 the clock raise of release 1.1 missed on them at SS (see `Timing between abutted stages`_), and the delivered revisions have not been timed that way.
 
-The port registers on ``ring_clk`` number 116, where release 1.1 counted 118, in sign-off and in the project's ``clocks.tcl`` alike. No register left the design: the count takes in each scan chain's first and last flip-flops, and the chains are stitched after the clock tree with their ends among the flip-flops nearest the mean arrival. In release 1.1 the ``ring_clk`` chain began at ``u_ring.request_address[11]`` and ended at ``u_ring.request_address[7]``, which face no other port. On the 1.2 tree it begins at ``u_ring.ring_out_valid`` and ends at ``u_ring.word_valid``, which already face ``ring_out_valid`` and ``ring_in_valid``, so two fewer registers count. The lists of both releases' routed bases, traced from the ports as ``clocks.tcl`` does, differ in these two chains' ends alone (and on ``clk`` in one chain's first flip-flop, ``u_execute.vector_out[190]`` against ``[188]``, which leaves that count at 1,047).
+The port registers on ``ring_clk`` number 118 in release 1.3, where release 1.2 counted 116 and release 1.1 counted 118. The count takes in each scan chain's first and last flip-flops, and the chains are stitched after the clock tree with their ends among the flip-flops nearest the mean arrival, so a changed tree can change the ends. The spare cells changed the placement of the base and with it the tree. On the 1.2 tree the ``ring_clk`` chain began at ``u_ring.ring_out_valid`` and ended at ``u_ring.word_valid``, which already face ``ring_out_valid`` and ``ring_in_valid``. On the 1.3 tree it begins at ``u_ring.request_write`` and ends at ``u_ring.request_address[2]`` (``scan_chains.txt``), which face no other port, so two more registers count. On ``clk`` sign-off counts 1,050 port registers, 3 more than in release 1.2. The two releases' lists of ``clk`` port registers have not been compared.

@@ -123,20 +123,4 @@ The spare map (``runs/images/metal1_spare_map.png``, ``make spare-map`` on this 
 Release build
 =============
 
-A new clean ``make signoff`` began at 03:01 at commit 7e72579 and was stopped at 04:05 in the base's clock tree, because the RTL change of commit 75cd08b reruns synthesis and so every stage. The release build then began at 04:05 at commit 75cd08b, in a new clone with an empty build folder (``make signoff``, one job at a time). The clone was brought forward twice while it ran, each time before any stage that reads a changed file: at 05:05 to 11c7291 (``flow/eco_route_run.tcl``, read first by the base's ECO stage, which began after 07:05; its change touches only the top-layer cap, which no stage of the release sets), and at 08:24 to 1115610 (records, review, README and ``runs/signoff.csv``, which no stage reads; sign-off's ``record`` check reads the last). So every stage runs as it would at 1115610.
-
-Its progress when this record was last written (08:24):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Outcome
-   * - synthesis to detailed route of the base
-     - ended 07:05; the detailed route took 1 h 27 min at 14 threads (32.7 GB at the peak), with the first build's violation counts at every iteration. ``5_route.odb`` and ``6_final.def`` of the routed base are byte for byte the first build's. The synthesized netlist differs from the first build's only in source line attributes, since ``rtl/mau_execute.v`` gained three comment lines inside the stepping's branch
-   * - base's ECO stage with its hold pass
-     - ended 08:23: as in the first build, route 1 violation (1,949 s) then 0 (149 s), hold -2.2 ps; the hold pass routed with 0 violations (310 s) and read setup +47.1 ps and hold +19.9 ps; ``WIRES PASS``. The delivered base's DEF and netlist are byte for byte the first build's
-   * - clock raise, metal stepping 1, the three sign-offs and the own scripts
-     - running; they had not ended when this record was written
-
-``signoff run signoff/mau.toml --record -j 4`` started on the release build's delivered base at 08:24, beside the clock raise.
+A new clean ``make signoff`` began at 03:01 at commit 7e72579 and was stopped at 04:05 in the base's clock tree, because the RTL change of commit 75cd08b reruns synthesis and so every stage. The release build then began at 04:05 at commit 75cd08b, in a new clone with an empty build folder. Its record is "Release 1.3".

@@ -427,3 +427,33 @@ Each run that decided something has a record beside this table. Slacks are at th
      - 0 router violations; 2 held nets released; 13 mask layers changed; drc, lvs, routing and frozen pass; equiv and rtl failed, then passed with the new RTL
      - 9,578.6
      - `Release 1.3, first build <2026-12-23-release-1-3-build.rst>`_
+   * - release 1.3 build: delivered base
+     - 75cd08b, brought to f3d886a before any stage that reads a changed file
+     - make signoff from an empty build folder to GDS and sign-off (not clean, last steps lost with the machine); record and release runs
+     - +47.1 (sign-off, SS)
+     - 0
+     - +19.9 (sign-off, FF)
+     - 0
+     - 0 router violations; drc, lvs and routing pass
+     - 9,578.6
+     - `Release 1.3 <2026-12-23-release-1-3.rst>`_
+   * - release 1.3 build: clock raise
+     - the same build
+     - rounds 1 and 2 changed nothing; sign-off; record and release runs
+     - +11.2 at 888.9 ps (sign-off, SS)
+     - 0
+     - +19.9 (sign-off, FF)
+     - 0
+     - no net routed; drc, lvs, routing and frozen pass
+     - 9,578.6
+     - `Release 1.3 <2026-12-23-release-1-3.rst>`_
+   * - release 1.3 build: metal stepping 1
+     - the same build
+     - patch through 103 spares, route in three sessions, wire check, mask count, sign-off; record run (release run not seen to end)
+     - +3.3 at 888.9 ps (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 router violations; 2 held nets released; 13 mask layers changed; drc, lvs, routing, frozen, equiv and rtl pass
+     - 9,578.6
+     - `Release 1.3 <2026-12-23-release-1-3.rst>`_
