@@ -43,7 +43,7 @@ The base's RTL has been frozen since commit da9a2b5, with the outline (written i
 Closed: release 1.2, from one clean `make signoff` of its commit; the specification and interface, the design review table (R1 to R43, each with its test or run), the RTL at 12 slots and its bench on both instruction sets, the four-state reset check, constraints for both modes, the flow from RTL to GDS with fitted wire estimates, timing-driven placement, a macro grid over every macro, spare cells in clusters beside the logic likeliest to change, scan chains stitched in tree order with their ends near the mean clock arrival, leaf buffers for the small clock trees (reviews R20 and R26), the base's ECO stage timed on sign-off's budgets and extraction with 20 ps of hold aim and a hold pass on its own route (R24, R25, R39), an incremental route for ECO rounds that keeps every untouched wire (R19), the clock raise to 1.125 GHz from the delivered base within its ECO budget, metal stepping 1 through the spare cells with its mask count, the ring pins in bit order, the flat timing of two abutted stages, a proof that the surviving mutant changes no port in functional use (R29), hand-off views of all three revisions with Liberty of both modes, a standalone SDC for each mode and corner and their read-back (R27, R32, R37), and the integration notes with the spare map and the metal fix runbook.
 
 Open:
-- Release 1.3 is not marked. Its build of record "Release 1.3" signed off all three revisions but did not end clean (`targets-bad` failed on its own script, fixed at ba80264), and the machine was replaced before its last steps were read. Of that build's hand-off, `make handoff-check` passed on the base's views with the new arc check (review R37); the read-back of the clock raise's and metal stepping 1's views and `make handoff-check-bad` were not seen to end. The clean build of commit 0406d1c that began at 14:20 on 2026-12-23 is to give the release's figures, its record and release runs and its hand-off.
+- Release 1.3 is not marked. Its build of record "Release 1.3" signed off all three revisions but did not end clean (`targets-bad` failed on its own script, fixed at ba80264), and the machine was replaced before its last steps were read. Of that build's hand-off, `make handoff-check` passed on the base's views with the new arc check (review R37); the read-back of the clock raise's and metal stepping 1's views and `make handoff-check-bad` were not seen to end. The clean build of commit 0406d1c that began at 14:20 on 2026-12-23 (record "Release 1.3, clean build") has built the three revisions with the figures of the build before, and its base signs off (`SIGNOFF PASS`, 29 checks in `make signoff`, 28 in the record run); the rest of its sign-off steps, the release runs and the hand-off are still to run.
 - Metal stepping 1 changes 13 of the 20 mask layers (M1 to M7, V1 to V6). A route capped at M5 would keep four more, and the cap on the routed database stopped the router (review R42). The route of the patch's nets in a session of their own, with every held net as fixed wiring, is not in the flow.
 - Metal stepping 1's worst hold path at FF is +9.0 ps, between two spare flip-flops, under the 10 ps that the base keeps for flat chip timing (review R41). Flat timing on that build passed, but its slack on this path was not read before the build folder was lost.
 - The 24 registers that metal stepping 1 puts on spare flip-flops are not in the scan chains (review R35).
