@@ -96,7 +96,7 @@ A second reading of the plan against the requirements found four more cases. Eac
    * - R14
      - A ``rst_n`` pulse of 1 ns gives an internal reset of three or four core cycles, which the ring, sampling every 5 ns, can miss. The ring then reports a cut request done, or waits for ever.
      - medium
-     - ``core_down`` holds the reset for at least 16 ``clk`` cycles after release, about 14 ns at 1.125 GHz, which is longer than two ring periods, so the ring always sees it and ends the request with RESET.
+     - ``core_down`` holds the reset for at least 16 ``clk`` cycles after release, about 14 ns at 1.125 GHz and 15 ns at 1.08 GHz, so the ring sees it and ends the request with RESET. That is longer than two ring periods for a ``ring_clk`` above 141 MHz (135 MHz in the base), which covers the rated 200 MHz. Slower ring clocks are safe only while the stretch spans one ring period, which sets the interface's limit of 16 on the clock ratio.
      - Bench run ``core_reset``: pulses of 0.9 ns and 0.3 ns while a register write is in flight. ``CORE_IN_RESET`` is seen, the request ends with RESET and the next request runs. Passes; the design needed no change.
 
 Closure review

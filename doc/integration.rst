@@ -165,7 +165,7 @@ Clocks and resets
    * - ``clk``
      - 1.08 GHz (925.9 ps) in the base, 1.125 GHz (888.9 ps) in the clock raise, 10 ns in scan shift
    * - ``ring_clk``
-     - 200 MHz, asynchronous to ``clk``, 10 ns in scan shift. ``clk`` must run at least about twice as fast as ``ring_clk``
+     - 200 MHz, asynchronous to ``clk``, 10 ns in scan shift. In functional use, ``clk`` runs at least twice and at most 16 times as fast as ``ring_clk``
    * - ``rst_n``, ``ring_rst_n``
      - Active low. Each may assert asynchronously and is released through a synchronizer inside the block. Either may be asserted alone
    * - ``scan_mode``, ``scan_en``

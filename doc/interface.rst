@@ -26,7 +26,7 @@ Ports
    * - ``ring_clk``
      - in
      - 1
-     - Ring clock, 200 MHz, asynchronous to ``clk``
+     - Ring clock, 200 MHz, asynchronous to ``clk``. In functional use, ``clk`` runs at least twice and at most 16 times as fast as ``ring_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -248,14 +248,14 @@ A request with hop 0 is answered in place, in the same slot: it leaves with ``ki
    * - Read or write at 0x0100 or above, core idle
      - OK (the request is launched to the core), data unchanged for a write and 0 for a read
    * - The same, while a core request is in flight
-     - BUSY; the request is dropped
-   * - The same, while the core is in reset
-     - RESET; the request is dropped
+     - BUSY with data as for OK, and the request is dropped
+   * - The same, while the core is in reset, also with a request in flight
+     - RESET with data as for OK, and the request is dropped
 
 Core requests
 -------------
 
-A launched request crosses to the core, runs there, and comes back with a status and 32 bits of data, which land in ``RING_STATUS`` and ``RING_RESULT``. Software polls ``RING_STATUS`` until ``IN_FLIGHT`` is clear and then reads the outcome. The core returns OK for a read with the register's value in the data, OK for a write that took effect, and ERROR for an address that holds no register, a write to a read-only register, or a write that is refused (below). Only one core request is in flight at a time. A register access takes about five ``ring_clk`` cycles from the request slot to ``IN_FLIGHT`` clearing.
+A launched request crosses to the core, runs there, and comes back with a status and 32 bits of data, which land in ``RING_STATUS`` and ``RING_RESULT``. Software polls ``RING_STATUS`` until ``IN_FLIGHT`` is clear and then reads the outcome. The core returns OK for a read with the register's value in the data, OK for a write that took effect, and ERROR for an address that holds no register, a write to a read-only register, or a write that is refused (below). Only one core request is in flight at a time. A register access clears ``IN_FLIGHT`` at most 8 ``ring_clk`` cycles after the request slot (four or five at the rated clocks).
 
 Registers
 =========
@@ -282,7 +282,7 @@ Ring registers
      - 0x1 or 0x3 (see `Resets`_)
    * - 0x0002
      - ``RING_RESULT``
-     - 31:0 data of the last completed core request
+     - 31:0 read data of the last completed core request, 0 after a write or an ERROR
      - 0
 
 ``IN_FLIGHT`` is set from the slot that launches a core request until its result has landed. ``CORE_IN_RESET`` follows the core's reset, seen through a synchronizer and held for at least 16 core cycles. ``LAST_STATUS`` is the status of the last core request that ended: its own status, or RESET when a core reset cut it.
@@ -356,7 +356,7 @@ All core registers are 32 bits wide on the ring. Bits not listed read as 0 and a
      - any write aborts a waiting command
      -
 
-A write to a staging register (``STAGE_*``) while ``PENDING`` is set is refused with ERROR and changes nothing, so a command always moves the words that were staged when it was written. Reads of ``ABORT`` and of addresses not listed answer ERROR.
+A write to a staging register (``STAGE_*``) while ``PENDING`` is set is refused with ERROR and changes nothing, so a command always moves the words that were staged when it was written. A read while ``PENDING`` is set returns the old or the new word. Reads of ``ABORT`` and of addresses not listed answer ERROR.
 
 Table commands
 ==============
@@ -391,7 +391,7 @@ A table command moves whole words between the staging registers and the memories
      - ``INIT``
      - every match entry of every way becomes all zeros (valid clear), and every counter of both SALUs becomes 0
 
-Other opcodes, and any ``COMMAND`` write while ``PENDING`` is set, are refused with ERROR. An accepted command sets ``PENDING`` and ``WAITING`` and clears ``ABORTED``.
+Other opcodes, and any ``COMMAND`` write while ``PENDING`` is set, are refused with ERROR and change nothing, ``ABORTED`` included. An accepted command sets ``PENDING`` and ``WAITING`` and clears ``ABORTED``.
 
 A command runs in a bubble. It takes the first bubble sampled at least two ``clk`` cycles after the ``COMMAND`` write was accepted, which clears ``WAITING``, and it does each memory's access as that bubble passes the memory, so ``PENDING`` clears at most eight cycles after the bubble. ``INIT`` takes 256 bubbles, one index each (indices 0 to 127 also clear both SALUs' counters), and clears ``WAITING`` at its last one. Because the command works at each memory as the bubble passes it, every vector sampled before the bubble sees all the old words, and every vector sampled after it sees all the new ones. An entry written by ``WRITE_ENTRY`` is never seen with a new match word and an old action word, or the reverse.
 
@@ -404,20 +404,22 @@ Resets
 
 Each reset asserts at once and is released through a synchronizer in its own clock domain. Let *E* be the first rising edge of the domain's clock at which the reset input is sampled high. The domain leaves reset after edge *E* + 2, and edge *E* + 3 is the first edge at which its port accepts a transfer. In ``scan_mode`` the synchronizers are bypassed.
 
+The shortest low time of ``rst_n`` or ``ring_rst_n`` that resets its domain in full is the minimum pulse width of the reset pin of the synchronizer flip-flops (DFFASRHQNx1). At SS the kit's Liberty gives at most 43 ps for an edge of 20 ps or faster, rising to about the transition time for edges of 80 ps or slower. The pulse need not span a clock edge.
+
 Core reset (``rst_n``)
 ----------------------
 
-- From the second rising edge of ``clk`` after ``rst_n`` falls, ``phv_out_valid`` is low and no vector is accepted. Vectors in flight are lost. ``phv_out_data`` keeps its last value.
+- From the second rising edge of ``clk`` after ``rst_n`` falls, ``phv_out_valid`` is low and no vector is accepted. The vector due to leave after the first edge still leaves. The other vectors in flight are lost. ``phv_out_data`` keeps its last value.
 - The first vector accepted after release is the one sampled at edge *E* + 3. It leaves after edge *E* + 10.
 - Core registers return to their reset values, and a pending table command is dropped. The memories keep their contents. A ``WRITE_ENTRY`` whose bubble has reached the match banks still writes the action bank two cycles later, so every vector after the reset sees the entry's old pair of words or its new pair, never a mix.
-- The ring keeps running. While ``CORE_IN_RESET`` is set, requests for core registers are answered RESET. A request in flight when the core reset asserts ends with ``LAST_STATUS`` = RESET. It may or may not have taken effect in the core, but it never runs after the reset.
-- ``CORE_IN_RESET`` stays set until at least 16 ``clk`` cycles after release and a few ``ring_clk`` cycles more. Once it clears and ``IN_FLIGHT`` is clear, the next core request runs normally.
+- The ring keeps running. While ``CORE_IN_RESET`` is set, requests for core registers are answered RESET. A request in flight when the core reset asserts ends with ``LAST_STATUS`` = RESET. It may or may not have taken effect in the core, but it never runs after the reset. ``IN_FLIGHT`` stays set until ``CORE_IN_RESET`` has cleared and the two sides agree again, at most 8 ``ring_clk`` cycles after ``CORE_IN_RESET`` clears.
+- ``CORE_IN_RESET`` is set at most 5 ``ring_clk`` cycles after ``rst_n`` falls, and clears at most 24 ``clk`` cycles plus 6 ``ring_clk`` cycles after *E*. Once it clears and ``IN_FLIGHT`` is clear, the next core request runs normally.
 
 Ring reset (``ring_rst_n``)
 ---------------------------
 
 - From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls, ``ring_out_valid`` is low and incoming words are dropped. The first word accepted after release is the one sampled at edge *E* + 3.
-- ``RING_RESULT`` and ``LAST_STATUS`` are cleared, and ``IN_FLIGHT`` is set until the core has seen the reset and the two sides agree again, which takes a few ``ring_clk`` cycles after release.
+- ``RING_RESULT`` and ``LAST_STATUS`` are cleared. ``IN_FLIGHT`` reads set in the slot sampled at *E* + 3 and clears at most 8 ``ring_clk`` cycles later, once the core has seen the reset and the two sides agree again. If ``CORE_IN_RESET`` is set meanwhile, it clears as after a core reset (see `Core reset (rst_n)`_).
 - The core keeps processing vectors and running table commands. A core request that the core had already taken completes in the core, and its result is discarded. A request that the core had not taken is dropped.
 
 Where requests meet

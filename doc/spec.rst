@@ -87,9 +87,9 @@ The ring node runs on ``ring_clk`` at the south-west corner. Words are registere
 
 A core request crosses by a toggle handshake. The ring side holds the request (kind, address, data) in registers that it does not change while a request is in flight, and toggles ``request``. The core synchronizes the toggle with two flip-flops, copies the request into its own registers when it sees a change, runs it in one cycle, loads its response registers, and toggles ``acknowledge``. The ring side synchronizes ``acknowledge`` and, on a change, copies the held response into ``LAST_STATUS`` and ``RING_RESULT``. Both data crossings are held data qualified by a synchronized toggle.
 
-Each domain's reset state crosses too. The core sends ``core_down``, which is its reset stretched to at least 16 cycles. While it is set the core holds ``acknowledge`` and follows the request toggle without acting on it, and on the last cycle of the stretch it loads ``acknowledge`` from the synchronized request. A request in flight is therefore never run twice and never reported done without running. The ring side sees ``core_down`` at least a cycle before any such ``acknowledge`` change, ends a request in flight with RESET, and marks the handshake as realigning until the toggles agree. The ring sends ``ring_down``, its own reset. While the core sees it, it follows the request toggle and loads ``acknowledge`` from it, and the ring side comes out of reset realigning. The failing cases that led to these rules are in *Jacana-MAU Design Review*, finding R4.
+Each domain's reset state crosses too. The core sends ``core_down``, which is its reset stretched to at least 16 cycles. While it is set the core holds ``acknowledge`` and follows the request toggle without acting on it, and on the last cycle of the stretch it loads ``acknowledge`` from the synchronized request. As long as the stretch of 16 ``clk`` cycles spans a ``ring_clk`` period, some ``ring_clk`` edge samples ``core_down`` high no later than the first edge that samples such an ``acknowledge`` change. The ring side then ends a request in flight with RESET and marks the handshake as realigning until the toggles agree. A request in flight is therefore never run twice and never reported done without running. The ring sends ``ring_down``, its own reset. While the core sees it, it follows the request toggle and loads ``acknowledge`` from it, and the ring side comes out of reset realigning. The failing cases that led to these rules are in *Jacana-MAU Design Review*, finding R4.
 
-The ring reset rule needs ``clk`` to run at least about twice as fast as ``ring_clk``, so that the core sees ``ring_down`` before the request toggle that the reset clears. At a ratio of 1.25 a request can run twice. The functional ratio is 5.4, and in scan shift both clocks run at 10 ns with no function to protect.
+The two reset rules bound the clock ratio. The ring reset rule needs ``clk`` to run at least twice as fast as ``ring_clk``, so that the core sees ``ring_down`` before the request toggle that the reset clears. At a ratio of 1.25 a request can run twice. The core reset rule holds only while ``clk`` runs at most 16 times as fast as ``ring_clk``. At higher ratios a short core reset can fall between two ``ring_clk`` edges, and a request in flight is then reported done without having run. The functional ratio is 5.4 (5.6 in the clock raise), and in scan shift both clocks run at 10 ns with no function to protect.
 
 Table commands
 --------------
