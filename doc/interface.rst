@@ -418,7 +418,7 @@ Core reset (``rst_n``)
 Ring reset (``ring_rst_n``)
 ---------------------------
 
-- From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls, ``ring_out_valid`` is low and incoming words are dropped. The first word accepted after release is the one sampled at edge *E* + 3.
+- From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls, ``ring_out_valid`` is low and incoming words are dropped. The word due to leave after the first edge still leaves. The first word accepted after release is the one sampled at edge *E* + 3.
 - ``RING_RESULT`` and ``LAST_STATUS`` are cleared. ``IN_FLIGHT`` reads set in the slot sampled at *E* + 3 and clears at most 8 ``ring_clk`` cycles later, once the core has seen the reset and the two sides agree again. If ``CORE_IN_RESET`` is set meanwhile, it clears as after a core reset (see `Core reset (rst_n)`_).
 - The core keeps processing vectors and running table commands. A core request that the core had already taken completes in the core, and its result is discarded. A request that the core had not taken is dropped.
 
