@@ -629,8 +629,15 @@ module mau_tb;
       longest_request = status_edge - launch_edge;
     status = value[3:2];
     result = '0;
-    if (status == OK && kind == READ_REQUEST)
+    // RING_RESULT holds the data of an OK read, and 0 after a write or an ERROR
+    if (status == OK || status == ERROR) begin
       read_ring_register(RING_RESULT, result);
+      if (kind == WRITE_REQUEST && result != 32'h0)
+        fail($sformatf("RING_RESULT %h after a write of %h that ended %s, expected 0", result, addr,
+                       status_name(status)));
+      else if (status == ERROR && result != 32'h0)
+        fail($sformatf("RING_RESULT %h after a read of %h that ended ERROR, expected 0", result, addr));
+    end
   endtask
 
   // script operations

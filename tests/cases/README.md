@@ -65,6 +65,8 @@ One case has two right answers. When a core reset cuts a `WRITE_ENTRY` near its 
 | 0xA5 | header: `ALU_SLOTS` in `a`, operation count in `n`, slot count in `m` |
 | 0xFF | end |
 
+Every core request that the bench makes for 0x01, 0x02, 0x03, 0x0B and 0x0D waits until `IN_FLIGHT` clears. When the request ends OK or ERROR, the bench then reads `RING_RESULT`, which must be 0 after a write or an ERROR, and which is the read data of an OK read.
+
 The core reset (0x08) takes more settings in fields that other uses leave at zero:
 
 | Bits | Setting |
